@@ -46,7 +46,7 @@ ci:
 # whole rebuild to GDS, then the sign-off command and the project's own checks
 signoff: flow-final
 	signoff run signoff/dstc.toml -j $(JOBS) --out build/signoff/full
-	$(PYTHON) scripts/scan_shift_sim.py $(DSTC_RESULTS)/6_final.odb --chains $(DSTC_RESULTS)/scan_chains.tsv --work build/scan_final
+	$(PYTHON) scripts/scan_shift_sim.py $(DSTC_RESULTS)/6_final.odb --chains $(DSTC_RESULTS)/scan_chains_cts.tsv --work build/scan_final
 	bash scripts/four_state_reset.sh
 	$(PYTHON) scripts/cell_audit.py --platform $(FLOW_HOME)/platforms/asap7 $(wildcard $(DSTC_RESULTS)/*.v) $(wildcard $(DSTC_RESULTS)/*.odb)
 

@@ -77,11 +77,15 @@ foreach entry $::dstc_macro_clock_pins {
   incr copies
 }
 
+# Scan chains along the trees
+source [file join [file dirname [info script]] scan_reorder.tcl]
+global_connect
+
 # Port registers near the mean
 # The port budgets count from the mean clock arrival, and every register on a
 # port path must be clocked within 30 ps of it. Port registers clocked more
-# than 20 ps early at SS get a buffer behind their leaf, one for each 12
-# registers so that it adds about one buffer delay. Those more than 20 ps late
+# than 15 ps early at SS get a buffer behind their leaf, one for each 12
+# registers so that it adds about one buffer delay. Those more than 15 ps late
 # move up to the net that feeds their leaf.
 estimate_parasitics -placement
 source /opt/signoff/sdc.tcl
@@ -95,7 +99,7 @@ dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
   dict for {pin corners} $pins {
     set iterm [sta::sta_to_db_pin $pin]
     set offset [expr {[dict get $corners slow] - $mean}]
-    if {![dict exists $port_registers [[$iterm getInst] getName]] || abs($offset) < 20e-12} {
+    if {![dict exists $port_registers [[$iterm getInst] getName]] || abs($offset) < 15e-12} {
       continue
     }
     set driver [[$iterm getNet] getFirstOutput]

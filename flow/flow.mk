@@ -23,7 +23,7 @@ DSTC_SYNTH_INPUTS = $(RTL_FILES) $(DSTC_DONT_USE) $(DSTC_FLOW_DIR)/config.mk $(D
 DSTC_FLOORPLAN_INPUTS = $(addprefix $(DSTC_FLOW_DIR)/, \
   floorplan.mk floorplan.tcl scan_replace.tcl pins.tcl macro_place.tcl pdn.tcl)
 DSTC_PLACE_INPUTS = $(addprefix $(DSTC_FLOW_DIR)/, place.mk global_place_post.tcl supply_connect.tcl scan_stitch.tcl)
-DSTC_CTS_INPUTS = $(addprefix $(DSTC_FLOW_DIR)/, cts.mk cts_pre.tcl cts_post.tcl stage_report.tcl)
+DSTC_CTS_INPUTS = $(addprefix $(DSTC_FLOW_DIR)/, cts.mk cts_pre.tcl cts_post.tcl scan_reorder.tcl stage_report.tcl)
 DSTC_ROUTE_INPUTS = $(addprefix $(DSTC_FLOW_DIR)/, route.mk grt_pre.tcl grt_post.tcl area_report.tcl)
 DSTC_FINAL_INPUTS = $(addprefix $(DSTC_FLOW_DIR)/, final.mk final_pre.tcl final_post.tcl area_report.tcl)
 

@@ -210,7 +210,7 @@ def explain(observed, chain, pattern, cycles):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", type=Path, help="netlist with the stitched chains, or a database (.odb) to write it from")
-    parser.add_argument("--chains", type=Path, required=True, help="scan_chains.tsv written by flow/scan_stitch.tcl")
+    parser.add_argument("--chains", type=Path, required=True, help="chain file: scan_chains.tsv (flow/scan_stitch.tcl) or scan_chains_cts.tsv (flow/scan_reorder.tcl)")
     parser.add_argument("--excluded", type=Path, help="scan_excluded.tsv; default beside the chain file")
     parser.add_argument("--work", type=Path, default=ROOT / "build" / "scan" / "sim", help="build folder")
     parser.add_argument("--platform", type=Path, default=Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7")
