@@ -85,7 +85,10 @@
       "+test=backpressure",
       "+test=resets",
       "+test=contention",
-      "+test=framing"
+      "+test=framing",
+      "+test=overflow",
+      "+test=framer_enable",
+      "+test=trailer"
     ]
   },
   "spec": "doc/plan.rst",

@@ -22,9 +22,9 @@ needs no file sizes.
    Line 0: number of PMA words. Line 1: number of expected packet words.
    Line 2: number of expected BWmap beats. Line 3: number of APB set-up
    operations. Line 4: FRAME_CW. Line 5: number of XGEM frames sent (not idle,
-   accepted by the filter). Line 6: number of codewords. Line 7: number of
-   expected PLOAM words (32 bits). Line 8: the PMA word index at which the first
-   PHY frame in sync starts. Further lines are case specific and described in
+   accepted by the filter, not dropped by the output FIFO). Line 6: number of
+   codewords. Line 7: number of expected PLOAM words (32 bits). Line 8: the PMA
+   word index at which the first PHY frame in sync starts. Further lines are case specific and described in
    the README.
 
 ``rx.hex``
@@ -163,3 +163,79 @@ seen to fail once on a bad input, made in a scratch copy under ``build/``.
    * - ``scripts/rs_gf_tables.py --check``
      - the GF tables in ``rtl/rs_gf_pkg.sv`` equal the generator's
      - the tables before they were regenerated
+
+Coverage
+--------
+
+Coverage is measured by the sign-off command over all runs of ``design.json``
+together, on the RTL. It counts lines and branches (both arms of every ``if`` and
+``?:``, every case item), each module once however often it is instantiated, and
+requires 90% of each. The figures below come from::
+
+   signoff run signoff/dstc.toml --only design,bench,coverage --out build/signoff/cov_work -j 4
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - runs
+     - lines
+     - branches
+   * - the first eight runs, before the contention case had its last three
+       PHY frames
+     - 95.15% (1688 of 1774)
+     - 94.41% (794 of 841)
+   * - the ten runs of ``design.json``
+     - 99.49% (1765 of 1774)
+     - 99.29% (835 of 841)
+
+The overflow and framer_enable runs and the last frames of the contention case
+were added for the points that the first eight runs left out: truncation and
+drops in the output FIFO, the BWmap queue and the mailbox when full, BWmaps,
+PLOAMs and split headers in failed codewords, FS frames without a BWmap, a
+missed PSync in pre-sync, ``CONTROL`` and ``SFC_LOW``/``SFC_HIGH``, FS frames
+that end early in a BWmap, a PLOAM or a payload, and table writes that wait
+behind lookups. The eleven runs together simulate for about 22 s in
+``scripts/run_bench.sh``.
+
+The command can exclude a point with a written reason (``[[coverage.exclude]]``
+in the sign-off configuration). No exclusion is set, so the figures count every
+point. These stay uncovered:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - place
+     - reason
+   * - ``rtl/out_fifo.sv:453``
+     - default item of the reader's state case. The six states leave two codes
+       of the state register that no transition leads to.
+   * - ``rtl/reset_sync.sv:20``
+     - ``test_mode`` arm. Every run holds ``test_mode`` at 0, because it
+       switches the macros off.
+   * - ``rtl/rs_cw_buffer.sv:75``
+     - a first word while a codeword is still arriving. The framer delivers
+       every codeword that it starts whole, also when sync is lost or
+       ``CONTROL[0]`` falls, so no input makes a short codeword.
+   * - ``rtl/rx_fifo.sv:94``
+     - a write while the rx FIFO is full. The core reads a word in every cycle
+       in which one is present, and ``rx_clk`` is never faster than
+       ``core_clk``, so the FIFO never fills.
+
+The trailer run, added after these figures, reaches the two lines of
+``rtl/xgem_delineator.sv`` (575 and 601) that were left: a frame that runs into
+the FS trailer. It failed on the RTL of commit 52e22e6, which delivered the
+delineator's word of zeros as a data word without ``pkt_eof`` (as keystream
+when the frame was encrypted) and then the added word with ``pkt_eof`` and
+``pkt_error``, where the interface gives one added word. A frame cut short by a
+lost codeword ended the same way. The output FIFO now stores the status word in
+place of that zero word, and the trailer run passes. The framer_enable run
+requires only that a cut frame ends with ``pkt_error``.
+
+The checks that the new runs add were seen to fail on scratch copies of the RTL
+under ``build/``: with the added word of a cut or truncated frame left without
+``pkt_error``, the overflow run rejects the truncated frame and the
+framer_enable run the cut one; with ``CONTROL`` writes ignored, both runs report
+the register and ``STATUS[1:0]``.
+

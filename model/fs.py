@@ -29,6 +29,12 @@ class Xgem:
     options: int = 0
     header_flips: int = 0
     position: int = -1
+    declared: int = -1
+
+    @property
+    def pli(self):
+        """The header's PLI, which runs past the payload for a frame that the trailer cuts."""
+        return self.declared if self.declared >= 0 else len(self.payload)
 
     @property
     def size(self):
@@ -48,7 +54,7 @@ class FsFrame:
 
 
 def header_value(frame):
-    data = (len(frame.payload) << 37) | (frame.key_index << 35) | (frame.port_id << 19) \
+    data = (frame.pli << 37) | (frame.key_index << 35) | (frame.port_id << 19) \
         | (frame.options << 1) | frame.last_fragment
     return hec.encode(data)
 
@@ -144,16 +150,19 @@ def delineate(data, failed, sfc, attributes, round_keys):
     bwmap_length = hlend >> 8 & 0x7FF
     ploam_count = hlend & 0xFF
 
+    # a BWmap is dropped whole when any codeword holding it failed
     position = HLEND_BYTES
+    allocations = []
     for index in range(bwmap_length):
         end = position + ALLOCATION_BYTES
         if end > limit:
             return result
-        if any_failed(position, end - 1):
-            result.bwmap_dropped += 1
-        else:
-            result.allocations.append((int.from_bytes(data[position:end], "big"), int(index == 0)))
+        allocations.append((int.from_bytes(data[position:end], "big"), int(index == 0)))
         position = end
+    if allocations and any_failed(HLEND_BYTES, position - 1):
+        result.bwmap_dropped += 1
+    else:
+        result.allocations += allocations
 
     for _ in range(ploam_count):
         end = position + PLOAM_BYTES
@@ -176,9 +185,15 @@ def delineate(data, failed, sfc, attributes, round_keys):
         last_fragment = header & 1
         payload_start = position + HEADER_BYTES
         end = payload_start + pad4(pli)
-        if end > limit:
-            result.xgem_hec_errors += 1
-            break
+
+        # A frame that runs into the trailer is delivered up to it, then ended by a word of
+        # zeros with the error bit.
+        cut = end > limit
+        if cut:
+            if (limit - payload_start) % 8:
+                raise ValueError("a frame cut by the trailer in the middle of a packet word is not modelled")
+            pli = limit - payload_start
+            end = limit
 
         if pli == 0:
             position = end
@@ -194,8 +209,11 @@ def delineate(data, failed, sfc, attributes, round_keys):
         if key_index:
             payload = aes.ctr_xor(round_keys[context(attribute, key_index)], sfc, payload_start // 4, payload)
 
-        # touched codewords: from the one holding the header's last byte to the last payload byte
-        error = int(any_failed(payload_start - 1, payload_start + pli - 1))
+        # touched codewords: from the one holding the header's first byte to the last payload byte
+        error = int(cut or any_failed(position, payload_start + pli - 1))
+        if cut:
+            payload += bytes(8)
+            pli += 8
         firsts = [codeword(payload_start + 8 * i) for i in range((pli + 7) // 8)]
         lasts = [codeword(min(payload_start + 8 * i + 7, payload_start + pli - 1)) for i in range((pli + 7) // 8)]
         offsets = [(payload_start + 8 * i) % DATA_BYTES for i in range((pli + 7) // 8)]

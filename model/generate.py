@@ -9,7 +9,7 @@ if __package__ in (None, ""):
     sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
     __package__ = "model"
 
-from model import aes, fs, phy, receive, rs  # noqa: E402
+from model import aes, fs, gf, phy, receive, rs  # noqa: E402
 
 CASES_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 
@@ -41,12 +41,36 @@ class Built:
     packets: list = field(default_factory=list)
     bwmap: list = field(default_factory=list)
     ploam: list = field(default_factory=list)
+    sources: list = field(default_factory=list)
+    bwmaps: dict = field(default_factory=dict)
+    ploams: dict = field(default_factory=dict)
+    frames_dropped: int = 0
+    frames_truncated: int = 0
+    bwmaps_dropped: int = 0
+    ploams_dropped: int = 0
 
 
 def random_errors(rng, count, positions=None):
     """count symbol errors at distinct positions (of positions, default all 248)."""
     pool = list(range(rs.N)) if positions is None else list(positions)
     return {position: rng.randrange(1, 256) for position in rng.sample(pool, count)}
+
+
+def failing_errors(rng, allowed, protected):
+    """17 symbol errors at allowed byte positions. They are drawn again until the Chien
+    search finds no root at a protected byte, because the decoder applies its corrections
+    there even when the codeword fails, and the model keeps a failed codeword as received."""
+    while True:
+        errors = random_errors(rng, rs.T + 1, allowed)
+        pattern = bytearray(rs.N)
+        for position, value in errors.items():
+            pattern[position] = value
+        locator, _ = rs.berlekamp_massey(rs.syndromes(pattern))
+        if len(locator) - 1 > rs.T:
+            continue
+        found = {rs.N - 1 - root for root in range(rs.N) if gf.poly_eval(locator, gf.power(-root)) == 0}
+        if not found & set(protected):
+            return errors
 
 
 def flips(rng, count, width=64):
@@ -71,6 +95,7 @@ class Case:
         self.plans = []
         self.extra_info = []
         self.packet_word_per_codeword = False
+        self.limits = None
 
     # set-up
     def port(self, port_id, attribute):
@@ -187,13 +212,18 @@ class Case:
             return any(failed[first // fs.DATA_BYTES:last // fs.DATA_BYTES + 1])
 
         position = fs.HLEND_BYTES
-        for number, allocation in enumerate(plan.fs.bwmap):
-            if not touched(position, position + 7):
-                built.bwmap.append(allocation | (int(number == 0) << 64))
-            position += fs.ALLOCATION_BYTES
+        built.bwmaps[index] = []
+        built.ploams[index] = []
+        beats = [allocation | (int(number == 0) << 64) for number, allocation in enumerate(plan.fs.bwmap)]
+        position += fs.ALLOCATION_BYTES * len(beats)
+        if beats and not touched(fs.HLEND_BYTES, position - 1):
+            built.bwmap += beats
+            built.bwmaps[index] = beats
         for message in plan.fs.ploams:
             if not touched(position, position + 47):
-                built.ploam += [int.from_bytes(message[4 * i:4 * i + 4], "big") for i in range(12)]
+                words = [int.from_bytes(message[4 * i:4 * i + 4], "big") for i in range(12)]
+                built.ploam += words
+                built.ploams[index].append(words)
             position += fs.PLOAM_BYTES
 
         for item in plan.fs.xgem:
@@ -204,16 +234,21 @@ class Case:
                 continue
             start = item.position + fs.HEADER_BYTES
             data = item.payload
-            error = int(touched(start - 1, start + len(data) - 1))
-            if error:
+            failed_here = touched(item.position, start + len(data) - 1)
+            cut = item.pli > len(item.payload)
+            error = int(failed_here or cut)
+            if failed_here:
                 errors = bytes(a ^ b for a, b in zip(received[start:start + len(data)], self._clear_line(plan, item, sfc)))
                 data = bytes(a ^ b for a, b in zip(data, errors))
+            if cut:
+                data += bytes(8)
             firsts = [(start + 8 * i) // fs.DATA_BYTES for i in range((len(data) + 7) // 8)]
             lasts = [min(start + 8 * i + 7, start + len(data) - 1) // fs.DATA_BYTES for i in range((len(data) + 7) // 8)]
             offsets = [(start + 8 * i) % fs.DATA_BYTES for i in range((len(data) + 7) // 8)]
             delivered = fs.Delivered(item.port_id, item.last_fragment, error, data, firsts, lasts, offsets)
             built.expected_frames.append(delivered)
             built.packets += fs.packet_words(delivered, base)
+            built.sources.append((index, item, fs.packet_words(delivered, base)))
 
     def _clear_line(self, plan, item, sfc):
         """The payload bytes of item as sent on the line, before line errors."""
@@ -249,7 +284,7 @@ def check(case, built):
     return output
 
 
-def counter_values(counters):
+def counter_values(counters, built):
     """Expected counters 0x040 to 0x070, in address order."""
     return [
         counters.cw_corrected,
@@ -257,11 +292,11 @@ def counter_values(counters):
         counters.symbols_corrected,
         counters.psbd_hec_errors,
         counters.xgem_hec_errors,
-        0,
-        0,
+        built.frames_dropped,
+        built.frames_truncated,
         counters.frames_rejected,
-        counters.bwmap_dropped,
-        counters.ploam_dropped,
+        counters.bwmap_dropped + built.bwmaps_dropped,
+        counters.ploam_dropped + built.ploams_dropped,
         counters.sync_losses,
         counters.bip_errors,
         0,
@@ -289,7 +324,7 @@ def write_case(case, built, output):
         len(built.codeword_ends),
         len(built.ploam),
         sync_start,
-    ] + counter_values(output.counters) + [value(built) if callable(value) else value for value, _ in case.extra_info]
+    ] + counter_values(output.counters, built) + [value(built) if callable(value) else value for value, _ in case.extra_info]
 
     write_hex(os.path.join(folder, "info.hex"), info, 8)
     write_hex(os.path.join(folder, "rx.hex"), built.words, 4)
@@ -751,6 +786,13 @@ def case_contention():
         case.fill(frame, chooser)
         case.add(PhyPlan(frame, delivered=index > 0, errors=[random_errors(rng, rng.randint(0, 16)) for _ in range(case.frame_cw)]))
 
+    # Headers of 4-byte frames every 12 bytes, so a table write often has to wait for a
+    # cycle without a lookup
+    for _ in range(3):
+        frame = fs.FsFrame(bwmap=[rng.getrandbits(64)])
+        case.fill(frame, lambda: fs.Xgem(rng.choice(clear + unicast), case.payload(4), 0))
+        case.add(PhyPlan(frame, errors=[random_errors(rng, rng.randint(0, 16)) for _ in range(case.frame_cw)]))
+
     case.extra_info.append((spare_context, "a key context that the traffic never uses"))
     case.extra_info.append((len(spare_ports), "number of spare Port-IDs"))
     for port_id in spare_ports:
@@ -758,6 +800,253 @@ def case_contention():
     case.extra_info.append((len(never_enabled), "number of Port-IDs in the traffic that apb.hex never writes"))
     for port_id in never_enabled:
         case.extra_info.append((port_id, "Port-IDs in the traffic that apb.hex never writes"))
+    return case
+
+
+OVERFLOW_LONG_BYTES = 4400
+OVERFLOW_BWMAPS = (60, 50, 40, 18, 30)
+OVERFLOW_PLOAMS = (5, 5, 5, 5, 0)
+BWMAP_QUEUE_ENTRIES = 128
+MAILBOX_SLOTS = 16
+
+
+def case_overflow():
+    case = Case("overflow", seed=909, frame_cw=24)
+    rng = case.rng
+    clear = [case.port(0x0900, 1)]
+    unicast = [case.port(0x0901, 1)]
+    broadcast = [case.port(0x8900, 3)]
+    rejected = [case.port(0x0902, 0)]
+    for ctx in (1, 2, 5, 6):
+        case.key(ctx)
+    chooser = mixed_chooser(case, clear, unicast, broadcast, rejected)
+
+    def light_errors():
+        return [random_errors(rng, rng.randint(0, 16)) for _ in range(case.frame_cw)]
+
+    def fill_to(frame, target, pick):
+        """Frames from pick, then one rejected frame, so that the next header starts at target."""
+        while True:
+            item = pick()
+            if case.position(frame) + item.size + 12 > target:
+                break
+            frame.xgem.append(item)
+        case.pad_to(frame, target, rejected[0])
+
+    def quiet_end(frame, pick, codewords=2):
+        """The last codewords carry only rejected frames, which never reach the output FIFO."""
+        fill_to(frame, case.fs_size - codewords * fs.DATA_BYTES, pick)
+        case.fill(frame, lambda: fs.Xgem(rejected[0], case.payload(rng.randint(40, 120))))
+
+    # pre-sync, a PSync with three bits flipped that sends the framer back to hunt, pre-sync again
+    for index in range(3):
+        frame = fs.FsFrame(bwmap=[rng.getrandbits(64) for _ in range(2)])
+        case.fill(frame, chooser)
+        plan = PhyPlan(frame, delivered=False, errors=light_errors())
+        if index == 1:
+            plan.psync = phy.PSYNC ^ flips(rng, 3)
+        case.add(plan)
+
+    # no BWmap, two PLOAMs; the output FIFO is empty when the next frame starts
+    frame = fs.FsFrame(ploams=[case.payload(48) for _ in range(2)])
+    quiet_end(frame, chooser)
+    case.add(PhyPlan(frame, errors=light_errors()))
+
+    # pkt_ready low over the whole frame: the long frame fills the FIFO and is truncated,
+    # and the frames behind it are dropped; neither BWmap nor PLOAMs
+    frame = fs.FsFrame()
+    long_frame = fs.Xgem(unicast[0], case.payload(OVERFLOW_LONG_BYTES), 1)
+    frame.xgem.append(long_frame)
+    quiet_end(frame, chooser)
+    case.add(PhyPlan(frame, errors=light_errors()))
+    truncated_plan = len(case.plans) - 1
+
+    # bwm_ready low and the mailbox left unread over these frames
+    queue_first = len(case.plans)
+    for allocations, ploams in zip(OVERFLOW_BWMAPS, OVERFLOW_PLOAMS):
+        frame = fs.FsFrame(bwmap=[rng.getrandbits(64) for _ in range(allocations)],
+                           ploams=[case.payload(48) for _ in range(ploams)])
+        case.fill(frame, chooser)
+        case.add(PhyPlan(frame, errors=light_errors()))
+    mailbox_last = queue_first + sum(1 for count in OVERFLOW_PLOAMS if count) - 1
+
+    # Codeword 2 fails and holds only payload of one clear frame, so wrong corrections stay
+    # there. A payload word of that frame spans codewords 2 and 3.
+    frame = fs.FsFrame(bwmap=[rng.getrandbits(64)], ploams=[case.payload(48)])
+    header_at = 300
+    fill_to(frame, header_at, chooser)
+    frame.xgem.append(fs.Xgem(clear[0], case.payload(500)))
+    start = header_at + fs.HEADER_BYTES
+    if (3 * fs.DATA_BYTES - start) % 8 == 0 or start + 500 < 3 * fs.DATA_BYTES:
+        raise ValueError("no payload word of the frame spans codewords 2 and 3")
+    case.fill(frame, chooser)
+    errors = light_errors()
+    errors[2] = random_errors(rng, 17)
+    case.add(PhyPlan(frame, errors=errors))
+
+    # Codeword 0 fails with the HLend kept clear of wrong corrections: a BWmap that goes on
+    # into codeword 1, then a BWmap of one allocation and PLOAMs, the last going on into
+    # codeword 1. Both BWmaps and every PLOAM are dropped.
+    hlend = range(fs.HLEND_BYTES)
+    frame = fs.FsFrame(bwmap=[rng.getrandbits(64) for _ in range(30)])
+    case.fill(frame, chooser)
+    errors = light_errors()
+    errors[0] = failing_errors(rng, range(fs.HLEND_BYTES, rs.N), hlend)
+    case.add(PhyPlan(frame, errors=errors))
+
+    frame = fs.FsFrame(bwmap=[rng.getrandbits(64)], ploams=[case.payload(48) for _ in range(5)])
+    case.fill(frame, chooser)
+    errors = light_errors()
+    errors[0] = failing_errors(rng, range(fs.HLEND_BYTES, rs.N), hlend)
+    case.add(PhyPlan(frame, errors=errors))
+
+    # Codeword 1 fails and holds the payload of one clear frame and the first half of the
+    # next header, which is split 4 + 4 and kept clear of wrong corrections.
+    frame = fs.FsFrame(bwmap=[rng.getrandbits(64)])
+    split_at = 2 * fs.DATA_BYTES - 4
+    fill_to(frame, 100, chooser)
+    frame.xgem.append(fs.Xgem(clear[0], case.payload(split_at - case.position(frame) - fs.HEADER_BYTES)))
+    frame.xgem.append(fs.Xgem(unicast[0], case.payload(40), 2))
+    case.fill(frame, chooser)
+    header_bytes = range(fs.DATA_BYTES - 4, fs.DATA_BYTES)
+    errors = light_errors()
+    errors[1] = failing_errors(rng, [p for p in range(rs.N) if p not in header_bytes], header_bytes)
+    case.add(PhyPlan(frame, errors=errors))
+
+    # ordinary traffic after the limits
+    frame = fs.FsFrame(bwmap=[rng.getrandbits(64) for _ in range(2)], ploams=[case.payload(48)])
+    case.fill(frame, chooser)
+    case.add(PhyPlan(frame, errors=light_errors()))
+
+    def limits(built):
+        """Apply the output FIFO, BWmap queue and mailbox sizes, which the model leaves out."""
+        kept = []
+        truncated = None
+        for index, item, words in built.sources:
+            if index == truncated_plan and item is long_frame:
+                truncated = len(kept)
+                built.frames_truncated += 1
+            elif index == truncated_plan:
+                built.frames_dropped += 1
+                continue
+            kept.append((index, item, words))
+        if truncated is None:
+            raise ValueError("the long frame is not among the expected frames")
+        built.expected_frames = [frame for frame, source in zip(built.expected_frames, built.sources) if source in kept]
+        built.sources = kept
+        built.packets = [word for _, _, words in kept for word in words]
+
+        used = 0
+        for index in range(queue_first, queue_first + len(OVERFLOW_BWMAPS)):
+            if used + len(built.bwmaps[index]) > BWMAP_QUEUE_ENTRIES:
+                built.bwmaps[index] = []
+                built.bwmaps_dropped += 1
+            else:
+                used += len(built.bwmaps[index])
+        waiting = 0
+        for index in range(queue_first, mailbox_last + 1):
+            messages = []
+            for message in built.ploams[index]:
+                if waiting == MAILBOX_SLOTS:
+                    built.ploams_dropped += 1
+                else:
+                    waiting += 1
+                    messages.append(message)
+            built.ploams[index] = messages
+        built.bwmap = [beat for index in sorted(built.bwmaps) for beat in built.bwmaps[index]]
+        built.ploam = [word for index in sorted(built.ploams) for message in built.ploams[index] for word in message]
+        case.truncated_index = truncated
+
+    case.limits = limits
+    last = len(case.plans) - 1
+    case.extra_info.append((lambda built: built.frame_starts[truncated_plan], "PMA word index at which pkt_ready is held low"))
+    case.extra_info.append((lambda built: built.codeword_ends[(truncated_plan + 1) * case.frame_cw - 1], "PMA word index at which pkt_ready rises again"))
+    case.extra_info.append((lambda built: case.truncated_index, "index of the truncated frame among the expected frames"))
+    case.extra_info.append((lambda built: built.frame_starts[queue_first], "PMA word index at which bwm_ready is held low"))
+    case.extra_info.append((lambda built: built.frame_starts[queue_first + len(OVERFLOW_BWMAPS)], "PMA word index at which bwm_ready rises again"))
+    case.extra_info.append((lambda built: built.frame_starts[queue_first], "PMA word index from which the mailbox is not read"))
+    case.extra_info.append((lambda built: built.frame_starts[mailbox_last + 1], "PMA word index from which the mailbox is read again"))
+    # the tail holds the place of the next PSync, a first miss, at which the counter steps once more
+    final_sfc = (case.sfc0 + last + 1) & phy.MASK51
+    case.extra_info.append((final_sfc & 0xFFFFFFFF, "local superframe counter [31:0] at the end"))
+    case.extra_info.append((final_sfc >> 32, "local superframe counter [50:32] at the end"))
+    return case
+
+
+def case_framer_enable():
+    case = Case("framer_enable", seed=1010, frame_cw=4)
+    rng = case.rng
+    clear = [case.port(0x0A00, 1)]
+    unicast = [case.port(0x0A01, 1)]
+    broadcast = [case.port(0x8A00, 3)]
+    rejected = [case.port(0x0A02, 0)]
+    for ctx in (1, 2, 5, 6):
+        case.key(ctx)
+    chooser = mixed_chooser(case, clear, unicast, broadcast, rejected)
+
+    def normal(bwmap=1, ploams=0):
+        frame = fs.FsFrame(bwmap=[rng.getrandbits(64) for _ in range(bwmap)],
+                           ploams=[case.payload(48) for _ in range(ploams)])
+        case.fill(frame, chooser)
+        return frame
+
+    def add(frame, delivered=True):
+        case.add(PhyPlan(frame, delivered=delivered, errors=[random_errors(rng, rng.randint(0, 16)) for _ in range(case.frame_cw)]))
+
+    # The bench writes CONTROL[0] low early in codeword 1 of each cut frame. The framer ends
+    # that codeword, so the delineator is inside a BWmap, a PLOAM or a frame's payload when
+    # the FS frame ends early. The first PLOAM spans codewords 1 and 2, so no message of its
+    # frame waits in the mailbox.
+    add(normal(2), delivered=False)
+    add(normal(2, 1))
+    cuts = []
+    long_bwmap = fs.FsFrame(bwmap=[rng.getrandbits(64) for _ in range(80)])
+    case.fill(long_bwmap, chooser)
+    long_ploams = normal(52, 2)
+    long_payload = fs.FsFrame(bwmap=[rng.getrandbits(64)])
+    long_payload.xgem.append(fs.Xgem(unicast[0], case.payload(700), 1))
+    case.fill(long_payload, chooser)
+    for frame in (long_bwmap, long_ploams, long_payload):
+        cuts.append(len(case.plans))
+        add(frame)
+        for _ in range(3):
+            add(normal(rng.randint(1, 3), rng.randint(0, 1)))
+
+    for plan in cuts:
+        case.extra_info.append((lambda built, plan=plan: built.codeword_ends[plan * case.frame_cw] + 20,
+                                "PMA word index at which CONTROL[0] is written low"))
+    return case
+
+
+def case_trailer():
+    case = Case("trailer", seed=1111, frame_cw=4)
+    rng = case.rng
+    clear = [case.port(0x0B00, 1)]
+    unicast = [case.port(0x0B01, 1)]
+    broadcast = [case.port(0x8B00, 3)]
+    rejected = [case.port(0x0B02, 0)]
+    for ctx in (1, 2, 5, 6):
+        case.key(ctx)
+    chooser = mixed_chooser(case, clear, unicast, broadcast, rejected)
+    limit = case.fs_size - fs.TRAILER_BYTES
+
+    # Each frame in sync but the last ends with a frame whose PLI runs past the trailer,
+    # cut there after whole words, of 16 to 400 bytes, clear or encrypted.
+    for index in range(6):
+        frame = fs.FsFrame(bwmap=[rng.getrandbits(64) for _ in range(rng.randint(1, 3))])
+        if 0 < index < 5:
+            kept = 8 * rng.randint(2, 50)
+            while case.position(frame) + 12 + fs.HEADER_BYTES + kept <= limit:
+                item = chooser()
+                if case.position(frame) + item.size + 12 + fs.HEADER_BYTES + kept > limit:
+                    break
+                frame.xgem.append(item)
+            case.pad_to(frame, limit - fs.HEADER_BYTES - kept, rejected[0])
+            port_id, key_index = ((clear[0], 0), (unicast[0], 1), (broadcast[0], 2), (unicast[0], 2))[index - 1]
+            frame.xgem.append(fs.Xgem(port_id, case.payload(kept), key_index, declared=kept + rng.randint(1, 2000)))
+        else:
+            case.fill(frame, chooser)
+        case.add(PhyPlan(frame, delivered=index > 0, errors=[random_errors(rng, rng.randint(0, 16)) for _ in range(case.frame_cw)]))
     return case
 
 
@@ -770,6 +1059,9 @@ CASES = {
     "resets": case_resets,
     "contention": case_contention,
     "framing": case_framing,
+    "overflow": case_overflow,
+    "framer_enable": case_framer_enable,
+    "trailer": case_trailer,
 }
 
 
@@ -784,6 +1076,8 @@ def main(argv):
         case = CASES[name]()
         built = case.build()
         output = check(case, built)
+        if case.limits:
+            case.limits(built)
         info = write_case(case, built, output)
         print("{:14s} {:6d} PMA words {:6d} packet words {:5d} frames {:4d} codewords {:3d} BWmap {:3d} PLOAM words".format(
             name, info[0], info[1], info[5], info[6], info[2], info[7]))
