@@ -30,9 +30,9 @@ bench:
 four-state:
 	bash scripts/four_state_reset.sh
 
-# signoff groups that need only the sources
+# signoff groups that need only the sources, coverage among them since RTL freeze
 quick:
-	signoff run signoff/dstc.toml --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/quick
+	signoff run signoff/dstc.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/quick
 
 include flow/flow.mk
 
@@ -44,11 +44,53 @@ ci:
 	bash scripts/ci.sh
 
 # whole rebuild to GDS, then the sign-off command and the project's own checks
-signoff: flow-final
-	signoff run signoff/dstc.toml -j $(JOBS) --out build/signoff/full
-	$(PYTHON) scripts/scan_shift_sim.py $(DSTC_RESULTS)/6_final.odb --chains $(DSTC_RESULTS)/scan_chains_cts.tsv --work build/scan_final
-	bash scripts/four_state_reset.sh
-	$(PYTHON) scripts/cell_audit.py --platform $(FLOW_HOME)/platforms/asap7 $(wildcard $(DSTC_RESULTS)/*.v) $(wildcard $(DSTC_RESULTS)/*.odb)
+signoff:
+	JOBS=$(JOBS) bash scripts/signoff_all.sh
+
+# OpenROAD through the flow's settings, with its log and scratch files in $(1)
+dstc_openroad = $(ORFS) NUM_CORES=4 LOG_DIR=$(1) RESULTS_DIR=$(1) REPORTS_DIR=$(1) OBJECTS_DIR=$(1) run
+
+# Clock insertion delay and skew by clock and corner, one corner a session
+DSTC_CLOCK_ODB ?= $(DSTC_RESULTS)/6_final.odb
+DSTC_CLOCK_SDC ?= $(DSTC_RESULTS)/6_final.sdc
+DSTC_CLOCK_SPEF_SLOW ?= $(DSTC_RESULTS)/6_final.spef
+DSTC_CLOCK_SPEF_FAST ?= $(DSTC_RESULTS)/6_final.spef
+DSTC_CLOCK_REPORT ?= $(DSTC_ROOT)/build/clockrep
+
+.PHONY: clock-report views
+clock-report: $(if $(filter $(DSTC_RESULTS)/6_final.odb,$(DSTC_CLOCK_ODB)),flow-final)
+	$(call dstc_openroad,$(DSTC_CLOCK_REPORT)) RUN_SCRIPT=$(DSTC_ROOT)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_slow \
+	  DSTC_CLOCK_CORNER=slow DSTC_CLOCK_ODB=$(DSTC_CLOCK_ODB) DSTC_CLOCK_SDC=$(DSTC_CLOCK_SDC) \
+	  DSTC_CLOCK_SPEF=$(DSTC_CLOCK_SPEF_SLOW) DSTC_CLOCK_OUTPUT=$(DSTC_CLOCK_REPORT)
+	$(call dstc_openroad,$(DSTC_CLOCK_REPORT)) RUN_SCRIPT=$(DSTC_ROOT)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_fast \
+	  DSTC_CLOCK_CORNER=fast DSTC_CLOCK_ODB=$(DSTC_CLOCK_ODB) DSTC_CLOCK_SDC=$(DSTC_CLOCK_SDC) \
+	  DSTC_CLOCK_SPEF=$(DSTC_CLOCK_SPEF_FAST) DSTC_CLOCK_OUTPUT=$(DSTC_CLOCK_REPORT)
+	cat $(DSTC_CLOCK_REPORT)/clock_slow.txt <(echo) $(DSTC_CLOCK_REPORT)/clock_fast.txt > $(DSTC_CLOCK_REPORT)/clock_report.txt
+	cat $(DSTC_CLOCK_REPORT)/clock_slow.tsv <(tail -n +2 $(DSTC_CLOCK_REPORT)/clock_fast.tsv) > $(DSTC_CLOCK_REPORT)/clock_report.tsv
+
+# Hand-off views: GDS, abstract LEF, netlist, SDC, and Liberty and SPEF for each corner
+# Each corner's timing view is written in a session of its own.
+DSTC_VIEWS_ODB ?= $(DSTC_RESULTS)/6_final.odb
+DSTC_VIEWS_SDC ?= $(DSTC_RESULTS)/6_final.sdc
+DSTC_VIEWS_SPEF ?= $(DSTC_RESULTS)/6_final.spef
+DSTC_VIEWS_GDS ?= $(DSTC_RESULTS)/6_final.gds
+DSTC_VIEWS ?= $(DSTC_ROOT)/build/views
+DSTC_VIEW_FILES = dstc.gds dstc.lef dstc.v dstc.sdc dstc_slow.lib dstc_fast.lib dstc_slow.spef dstc_fast.spef
+
+views: $(if $(filter $(DSTC_RESULTS)/6_final.odb,$(DSTC_VIEWS_ODB)),flow-final)
+	rm -f $(addprefix $(DSTC_VIEWS)/,$(DSTC_VIEW_FILES))
+	mkdir -p $(DSTC_VIEWS)
+	cp $(DSTC_VIEWS_GDS) $(DSTC_VIEWS)/dstc.gds
+	$(call dstc_openroad,$(DSTC_VIEWS)/logs) RUN_SCRIPT=$(DSTC_ROOT)/scripts/write_views.tcl RUN_LOG_NAME_STEM=physical \
+	  DSTC_VIEWS_ODB=$(DSTC_VIEWS_ODB) DSTC_VIEWS_SDC=$(DSTC_VIEWS_SDC) DSTC_VIEWS_OUTPUT=$(DSTC_VIEWS)
+	set -e; for corner in slow fast; do \
+	  $(call dstc_openroad,$(DSTC_VIEWS)/logs) RUN_SCRIPT=$(DSTC_ROOT)/scripts/write_timing_views.tcl RUN_LOG_NAME_STEM=$$corner \
+	    DSTC_VIEWS_CORNER=$$corner DSTC_VIEWS_ODB=$(DSTC_VIEWS_ODB) DSTC_VIEWS_SDC=$(DSTC_VIEWS_SDC) \
+	    DSTC_VIEWS_SPEF=$(DSTC_VIEWS_SPEF) DSTC_VIEWS_OUTPUT=$(DSTC_VIEWS); \
+	done
+	@set -e; for view in $(DSTC_VIEW_FILES); do \
+	  if [ ! -s $(DSTC_VIEWS)/$$view ]; then echo "views: $(DSTC_VIEWS)/$$view is missing or empty"; exit 1; fi; \
+	done; echo "views: $(DSTC_VIEW_FILES) in $(DSTC_VIEWS)"
 
 clean:
 	rm -rf build/*

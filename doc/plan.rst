@@ -285,11 +285,30 @@ Floorplan
 The die is a 1.5:1 rectangle, wider than tall. ``flow/floorplan.tcl`` sizes it
 from the synthesized netlist: the required utilization is the standard-cell
 area over the core area less the macros, 56% at the floorplan, with flops
-counted at the size of the scan twins that replace them just after. With
-10,071 um2 of cells and 8,716 um2 of macros this gives a core of 199.37 x
-133.92 um and a die of 207.36 x 138.24 um (28,666 um2). The height is a whole
-number of row pairs and M4 tracks, and is never less than the east macro stack
-(84 um attribute macro, 21.6 um RAM and a 14 um strip of rows between them).
+counted at the size of the scan twins that replace them just after. The height
+is a whole number of row pairs and M4 tracks (a step of 4.32 um), is never less
+than the east macro stack (84 um attribute macro, 21.6 um RAM and a 14 um strip
+of rows between them), and has a 2.16 um margin above and below. The width then
+gives the utilization on the 0.108 um site grid, and the side margins make the
+die 1.5:1.
+
+With the frozen RTL the netlist has 10,060.7 um2 of cells (scan twins counted)
+and 8,716.0 um2 of macros, so the derivation runs as follows:
+
+=====================================  ===========================================
+core area                              10,060.7 / 0.56 + 8,716.0 = 26,681.5 um2
+core height                            sqrt(26,681.5 / 1.5) = 133.37, up to 31 x 4.32 = 133.92 um
+die height                             133.92 + 2 x 2.16 = 138.24 um
+core width                             26,681.5 / 133.92 = 199.23, on the grid 199.26 um
+side margin                            (1.5 x 138.24 - 199.26) / 2 = 4.05, on the grid 4.104 um
+die width                              199.26 + 2 x 4.104 = 207.468 um
+=====================================  ===========================================
+
+The outline is therefore a die of 207.468 x 138.24 um (1.5008:1, die area
+28,680.4 um2) around a core of 199.26 x 133.92 um (26,685.1 um2), at 56.0%
+utilization, as the floorplan step of runs ``route-2`` and ``release-1``
+printed it. The east macro stack (119.6 um) is below the core height, so the
+utilization sets the height.
 
 The macros are placed by ``flow/macro_place.tcl`` from the data flow:
 
@@ -350,10 +369,37 @@ on a tree of their own. After the tree, ``flow/cts_post.tcl`` moves port
 registers that arrive late one level up and gives early ones a buffer, because
 sign-off allows them 30 ps from the mean arrival on ASAP7. The constraints are
 then read again with the tree built, and setup and hold are repaired at the
-slow and the fast corner together, before detailed placement. The ``rx_clk``
+slow and the fast corner together, before detailed placement. Just before
+that, ``flow/scan_reorder.tcl`` orders each scan chain along the built tree:
+the chain keeps its flops and its first and last flop, and visits the tree's
+leaves in a walk from the root, nearest flop first within a leaf. A shift path
+between two flops of one leaf needs no hold buffer, whereas one between distant
+leaves sees their arrival difference and the 5% derates on both unshared
+branches. The ``rx_clk``
 and ``pclk`` trees are built at their pins. ``flow/stage_report.tcl`` reports
 the insertion delay and spread per clock, at all registers and at the port
 registers, after each stage, since the sign-off figures count only registers.
 Signals route on M2 to M7 and the clock on M4 to M7; global routing lowers the
 capacity of M2 to M4 (0.55, 0.45 and 0.35) and of the layers above (0.15) to
 push routes off the crowded low layers.
+
+Levels
+------
+
+The design is one flat level, ``dstc``, with no hardened partition. Every
+timing path is inside the one database that sign-off times, so there is no flat
+timing across a hierarchy to add to its figures.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 1113b93: the files under ``rtl/`` and
+``macros/models/`` of that commit are the ones the sign-off run is made on. The
+first full pass to GDS (run ``route-2``, RTL 52e22e6) asked for no change of
+structure: setup and hold were met by the flow, and the gate-level runs of the
+bench passed on the synthesized netlist. One change came from a failing test:
+the trailer run showed that a frame cut short at the FS trailer ended with two
+words where the interface gives one, and ``out_fifo`` was corrected in 1113b93.
+From here on, an RTL change needs a reason from a report, a review or a failing
+test, written in its commit message, and brings coverage and the whole sign-off
+run again.

@@ -1,0 +1,73 @@
+#!/usr/bin/env bash
+# Whole sign-off: the level to GDS, the sign-off command, and the project's own checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/signoff/own
+JOBS=${JOBS:-8}
+RESULTS=${DSTC_RESULTS:-build/flow/results/asap7/dstc/base}
+
+# Own checks listed in signoff/pending (a key without a colon) count as open
+pending_keys=()
+if [ -f signoff/pending ]; then
+  while read -r key _; do
+    case "$key" in
+      ''|'#'*|*:*) ;;
+      *) pending_keys+=("$key") ;;
+    esac
+  done < signoff/pending
+fi
+
+passed=0
+open=0
+failed=0
+results=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  if "$@" > "build/signoff/own/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    results+=("pass  $name")
+    echo "--- $name passed"
+    return
+  fi
+  local listed=0
+  for key in "${pending_keys[@]}"; do
+    [ "$key" = "$name" ] && listed=1
+  done
+  if [ "$listed" -eq 1 ]; then
+    open=$((open + 1))
+    results+=("open  $name (signoff/pending)")
+    echo "--- $name failed, listed in signoff/pending; last lines:"
+  else
+    failed=$((failed + 1))
+    results+=("FAIL  $name")
+    echo "--- $name FAILED; last lines:"
+  fi
+  tail -n 20 "build/signoff/own/$name.log"
+}
+
+# The level to GDS
+step flow make flow-final
+
+# The sign-off command: SIGNOFF PASS, or OPEN with every miss in signoff/pending
+# SIGNOFF_RECORD=1 writes the figures to runs/signoff.csv, for a run that moved them
+record=()
+[ "${SIGNOFF_RECORD:-0}" = 1 ] && record=(--record)
+step signoff signoff run signoff/dstc.toml -j "$JOBS" "${record[@]}" --out build/signoff/full
+
+# Own checks on the final database and netlists
+step scan_shift python3 scripts/scan_shift_sim.py "$RESULTS/6_final.odb" \
+  --chains "$RESULTS/scan_chains_cts.tsv" --work build/signoff/own/scan_final
+step four_state bash scripts/four_state_reset.sh
+step cell_audit bash -c "python3 scripts/cell_audit.py --platform \${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7 $RESULTS/*.v $RESULTS/*.odb"
+step floorplan make flow-floorplan-check DSTC_CHECKED_ODB="$(pwd)/$RESULTS/6_final.odb"
+step clock_report make clock-report
+step views make views
+step picture make flow-routed-picture
+
+echo
+printf '%s\n' "${results[@]}"
+echo "make signoff: $passed passed, $open open, $failed failed"
+[ "$failed" -eq 0 ]
