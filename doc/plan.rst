@@ -292,22 +292,23 @@ of rows between them), and has a 2.16 um margin above and below. The width then
 gives the utilization on the 0.108 um site grid, and the side margins make the
 die 1.5:1.
 
-With the frozen RTL the netlist has 10,060.7 um2 of cells (scan twins counted)
+With the frozen RTL the netlist has 10,053.0 um2 of cells (scan twins counted)
 and 8,716.0 um2 of macros, so the derivation runs as follows:
 
 =====================================  ===========================================
-core area                              10,060.7 / 0.56 + 8,716.0 = 26,681.5 um2
-core height                            sqrt(26,681.5 / 1.5) = 133.37, up to 31 x 4.32 = 133.92 um
+core area                              10,053.0 / 0.56 + 8,716.0 = 26,667.8 um2
+core height                            sqrt(26,667.8 / 1.5) = 133.34, up to 31 x 4.32 = 133.92 um
 die height                             133.92 + 2 x 2.16 = 138.24 um
-core width                             26,681.5 / 133.92 = 199.23, on the grid 199.26 um
-side margin                            (1.5 x 138.24 - 199.26) / 2 = 4.05, on the grid 4.104 um
-die width                              199.26 + 2 x 4.104 = 207.468 um
+core width                             26,667.8 / 133.92 = 199.13, on the grid 199.152 um
+side margin                            (1.5 x 138.24 - 199.152) / 2 = 4.104 um
+die width                              199.152 + 2 x 4.104 = 207.36 um
 =====================================  ===========================================
 
-The outline is therefore a die of 207.468 x 138.24 um (1.5008:1, die area
-28,680.4 um2) around a core of 199.26 x 133.92 um (26,685.1 um2), at 56.0%
-utilization, as the floorplan step of runs ``route-2`` and ``release-1``
-printed it. The east macro stack (119.6 um) is below the core height, so the
+The outline is therefore a die of 207.36 x 138.24 um (1.5000:1, die area
+28,665.4 um2) around a core of 199.152 x 133.92 um (26,670.4 um2), at 56.0%
+utilization, as the floorplan step of run ``release-1`` printed it. The RTL
+before the freeze (52e22e6, runs ``route-1`` and ``route-2``) had 10,060.7 um2
+of cells and gave a core one site wider (199.26 um) and a die of 207.468 um. The east macro stack (119.6 um) is below the core height, so the
 utilization sets the height.
 
 The macros are placed by ``flow/macro_place.tcl`` from the data flow:
