@@ -160,6 +160,15 @@ seen to fail once on a bad input, made in a scratch copy under ``build/``.
        length, inverted by its QN stages
      - a chain cut at one stage; ICG test enable tied low; an ``rx_clk`` flop
        on a ``core_clk`` chain
+   * - ``scripts/clock_report.tcl`` (``make clock-report``)
+     - clock insertion delay and skew per clock and corner, at all registers
+       and at port registers, one corner a session; fails on a missing file,
+       no parasitics read, or a clock that reaches no register
+     - a SPEF path that does not exist; a SPEF naming only a foreign net; an
+       extra clock on ``scan_en``
+   * - ``scripts/write_views.tcl``, ``write_timing_views.tcl`` (``make views``)
+     - every hand-off view is written and not empty
+     - a missing SPEF; an expected view that nothing writes
    * - ``scripts/rs_gf_tables.py --check``
      - the GF tables in ``rtl/rs_gf_pkg.sv`` equal the generator's
      - the tables before they were regenerated
@@ -232,6 +241,14 @@ when the frame was encrypted) and then the added word with ``pkt_eof`` and
 lost codeword ended the same way. The output FIFO now stores the status word in
 place of that zero word, and the trailer run passes. The framer_enable run
 requires only that a cut frame ends with ``pkt_error``.
+
+The trailer case later gained six PHY frames for the limit of four cut frames
+waiting in the output FIFO. The bench holds ``pkt_ready`` low while four cut
+frames arrive and then a cut frame whose PLI is longer than the FIFO, which
+must be dropped and counted. A scratch copy of the RTL that admits long frames
+while four cut frames wait fails the run: the fifth early end overwrites the
+oldest entry of the early-end queue, the first waiting frame leaves with 90
+words instead of 19, and ``FRAMES_DROPPED`` reads 10 instead of 1.
 
 The checks that the new runs add were seen to fail on scratch copies of the RTL
 under ``build/``: with the added word of a cut or truncated frame left without
