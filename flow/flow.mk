@@ -14,8 +14,14 @@ DSTC_PYTHON ?= python3
 
 RTL_FILES ?= $(sort $(wildcard $(DSTC_ROOT)/rtl/*.sv))
 
+# Threads, pinned so that runs repeat
+# Detailed routing and the final stage run alone on the machine's 15 cores, so
+# they take 14; the stages before them share it with other runs.
+DSTC_THREADS ?= 8
+DSTC_ROUTE_THREADS ?= 14
+
 ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(DSTC_FLOW_DIR)/config.mk WORK_HOME=$(DSTC_WORK) NUM_CORES=8 \
+  DESIGN_CONFIG=$(DSTC_FLOW_DIR)/config.mk WORK_HOME=$(DSTC_WORK) NUM_CORES=$(DSTC_THREADS) \
   FLOW_HOME=$(FLOW_HOME) VERILOG_FILES="$(abspath $(RTL_FILES))"
 
 DSTC_SYNTH_INPUTS = $(RTL_FILES) $(DSTC_DONT_USE) $(DSTC_FLOW_DIR)/config.mk $(DSTC_FLOW_DIR)/synth.tcl \
@@ -90,12 +96,12 @@ $(DSTC_STAMPS)/global_route.done: $(DSTC_STAMPS)/cts.done $(DSTC_STAMPS)/route.h
 	touch $@
 
 $(DSTC_STAMPS)/route.done: $(DSTC_STAMPS)/global_route.done
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) NUM_CORES=$(DSTC_ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 $(DSTC_STAMPS)/final.done: $(DSTC_STAMPS)/route.done $(DSTC_STAMPS)/final.hash
 	$(ORFS) clean_finish
-	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(ORFS) NUM_CORES=$(DSTC_ROUTE_THREADS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	touch $@
 
 flow-synth: $(DSTC_STAMPS)/synth.done
