@@ -217,7 +217,7 @@ point. These stay uncovered:
 
    * - place
      - reason
-   * - ``rtl/out_fifo.sv:453``
+   * - ``rtl/out_fifo.sv:454``
      - default item of the reader's state case. The six states leave two codes
        of the state register that no transition leads to.
    * - ``rtl/reset_sync.sv:20``

@@ -1047,6 +1047,44 @@ def case_trailer():
         else:
             case.fill(frame, chooser)
         case.add(PhyPlan(frame, delivered=index > 0, errors=[random_errors(rng, rng.randint(0, 16)) for _ in range(case.frame_cw)]))
+
+    # pkt_ready is held low from frame 6 on. Frames 6 to 9 carry no accepted frame but one
+    # cut at the trailer after 8 to 20 words, so four cut frames wait in the output FIFO.
+    # Frame 10 ends with a cut frame whose PLI is longer than the FIFO, which is dropped
+    # because four wait. The first two codewords of frame 11 carry only rejected frames,
+    # so the FIFO has drained when accepted frames arrive again.
+    hold_first = len(case.plans)
+    long_cut = None
+    for index in range(6):
+        frame = fs.FsFrame(bwmap=[rng.getrandbits(64)])
+        if index < 5:
+            words = rng.randint(8, 20) if index < 4 else rng.randint(20, 40)
+            declared = 8 * words + rng.randint(1, 2000) if index < 4 else rng.randint(4200, 9000)
+            port_id, key_index = ((clear[0], 0), (unicast[0], 1), (broadcast[0], 2), (unicast[0], 2), (unicast[0], 1))[index]
+            case.pad_to(frame, limit - fs.HEADER_BYTES - 8 * words, rejected[0])
+            item = fs.Xgem(port_id, case.payload(8 * words), key_index, declared=declared)
+            frame.xgem.append(item)
+            if index == 4:
+                long_cut = item
+        else:
+            case.pad_to(frame, 2 * fs.DATA_BYTES, rejected[0])
+            case.fill(frame, chooser)
+        case.add(PhyPlan(frame, errors=[random_errors(rng, rng.randint(0, 16)) for _ in range(case.frame_cw)]))
+    long_plan = hold_first + 4
+
+    def limits(built):
+        """Drop the long cut frame, which finds four cut frames waiting in the output FIFO."""
+        kept = [source for source in built.sources if not (source[0] == long_plan and source[1] is long_cut)]
+        if len(kept) != len(built.sources) - 1:
+            raise ValueError("the long cut frame is not among the expected frames")
+        built.frames_dropped += 1
+        built.expected_frames = [frame for frame, source in zip(built.expected_frames, built.sources) if source in kept]
+        built.sources = kept
+        built.packets = [word for _, _, words in kept for word in words]
+
+    case.limits = limits
+    case.extra_info.append((lambda built: built.frame_starts[hold_first], "PMA word index at which pkt_ready is held low"))
+    case.extra_info.append((lambda built: built.codeword_ends[(hold_first + 5) * case.frame_cw], "PMA word index at which pkt_ready rises again"))
     return case
 
 

@@ -35,3 +35,58 @@ Survivors of the third run and why they survive:
 - Control: the delineator's start-of-frame capture enable and the register
   file's table index hold values that are read only when they are valid, so
   both are probably equivalent; the tool's proof did not finish.
+
+The draw on the frozen RTL (1113b93), with the bench of the trailer run, passed
+at 26 of 30 and 17 of 20. Its survivors were those of the third run and one
+more in control logic, in the framer. We applied the four that are not macro
+pins or the clear by hand to scratch copies of the RTL under ``build/`` and
+read the logic around them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - mutant
+     - outcome
+   * - ``out_fifo.sv:202``, early-end depth of the long-frame admission read
+       as 6
+     - A long frame is admitted while four cut frames wait, and its own cut
+       overwrites the oldest entry of the early-end queue. Caught by the
+       extended trailer run (below).
+   * - ``framer.sv:126``, codeword count loaded with 64 when the hunt finds a
+       PSync
+     - Equivalent. The count is cleared by the next PSBd word, and it is read
+       only with the first word of a codeword, which never falls in the PSBd.
+   * - ``regfile.sv:227``, table index loaded in every cycle without a request
+     - Equivalent. The index is read only while a table access waits, and
+       ``PORT_ID_INDEX`` cannot change from the request before to the end of
+       that access, because the bridge serves one access at a time.
+   * - ``xgem_delineator.sv:239``, start-of-frame flag loaded in every cycle
+     - Equivalent. The flag is read only with a valid word, and every valid
+       word loads it with its own tag.
+
+The scratch copies of the three equivalent mutants pass all eleven runs. Their
+equivalence rests on reading the RTL. The command's proofs of them did not
+finish, and a PDR run on a miter of the framer alone was stopped unfinished
+after six minutes. The
+trailer case gained six PHY frames and the trailer run a ``pkt_ready`` hold,
+so that four cut frames wait in the output FIFO when a cut frame longer than
+the FIFO arrives. The interface drops that frame. With the first mutant the
+trailer run fails with the first waiting frame delivered as 90 words instead
+of 19 and ``FRAMES_DROPPED`` at 10 instead of 1. The run on the new bench::
+
+   signoff run signoff/dstc.toml --only design,bench,coverage,mutants -j 4 --out build/signoff/mut_work
+
+   PASS  bench        16 of 16 items passed, 85 s
+   PASS  coverage     3 of 3 items passed, 125 s
+   PASS  mutants      2 of 2 items passed, 711 s
+   all      90 % (at least 85), 27 of 30 caught (2 others proved equivalent, 1 set aside)
+   control  85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+
+Coverage is 99.77% of lines (1769 of 1773) and 99.52% of branches (835 of 839).
+The draw is the same as before, and the ``out_fifo`` mutant is now caught by the
+trailer run. The six survivors are the three equivalent mutants above, the
+filter's reject during the table clear, and the two macro pins. The reject is
+still unreachable: ``FRAME_CW`` returns to 627 at a core reset, and even with a
+one-codeword frame written at once, sync and a whole decoded codeword take more
+than the 256 cycles of the clear.
