@@ -58,3 +58,13 @@ otherwise. Each run has a record beside this file.
      - not routed
      - 81,783 cells, 61.3%
      - route1.rst
+   * - route-2
+     - cdc4608 (RTL 52e22e6), placement of route-1
+     - detailed route, stopped in its second pass
+     - +1.3
+     - 0
+     - +14.6 (FF)
+     - 0
+     - 19,300 after the first pass
+     - 74,961 cells, 58.5%
+     - route2.rst
