@@ -221,8 +221,6 @@ bridge answers every access with ``apb_slverr`` while the core is in reset; and
 ``presetn`` alone clears only the bridge and ``irq``. ``doc/interface.rst`` gives
 each case.
 
-The design is one flat level, so there is no timing across a hierarchy to add
-up; sign-off times the whole layout flat.
 
 Test
 ----
