@@ -223,7 +223,7 @@ def main():
 
     chains = read_chains(arguments.chains)
     excluded = read_table(arguments.excluded or arguments.chains.with_name("scan_excluded.tsv"), EXCLUDED_HEADER, "excluded-flop file")
-    work = arguments.work
+    work = arguments.work.resolve()
     if work.exists():
         shutil.rmtree(work)
     work.mkdir(parents=True)
