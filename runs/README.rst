@@ -68,3 +68,13 @@ otherwise. Each run has a record beside this file.
      - 19,300 after the first pass
      - 74,961 cells, 58.5%
      - route2.rst
+   * - release-1
+     - RTL 1113b93, flow 642b7f4 (make signoff, clean clone)
+     - GDS and whole sign-off (SIGNOFF FAIL, every failure listed in signoff/pending)
+     - +51.9 (sign-off, SS)
+     - 0
+     - -5.6 (sign-off, SS, scan_in[7]); +3.6 (FF)
+     - 0
+     - 1 routing violation; DRC deck 0 outside the stock classes
+     - 74,711 cells, 10,494 um2, 58.4%
+     - release1.rst
