@@ -6,36 +6,53 @@ framer, RS(248,216) decoder, XGEM delineator, Port-ID filter, AES-128 CTR, and
 OpenROAD-flow-scripts on ASAP7, on an approved cell list, at 941 ps, with nine
 SRAM macros, as one flat level `dstc`.
 
-![layout after global routing, run route-1](runs/global_route.png)
+![routed layout, run release-1](runs/release1_routed.png)
 
-**Status: not signed off.** The design is placed, its scan chains stitched, its
-clock trees built and globally routed (run `route-1`); detailed routing, GDS, the
-hand-off views and the whole sign-off run are still open. Each figure below
-names its run and commit.
+**Status: not signed off.** The frozen RTL has been taken through the whole
+flow to GDS and through the whole sign-off once (run `release-1`). Setup, IR
+drop, DRC, LVS, gate-level simulation, equivalence of the final netlist with the
+synthesized one, coverage and mutants pass; the failures of that run are listed
+in `signoff/pending` with their causes, and are the next work.
 
 ## Targets against results
 
+Figures from run `release-1` come from `make signoff` on a clean clone: RTL
+frozen at 1113b93, flow of 642b7f4 (`runs/release1.rst`).
+
 | target | limit | result | run, commit |
 |---|---|---|---|
-| core clock at SS, placed, ideal clocks | 941 ps, WNS >= -47 ps at the trial | WNS +68.6 ps, TNS 0 | trial-place, 7e76acc |
-| core clock after the clock tree, global route, estimated wires | setup at SS, hold at FF >= 0 | setup +1.1 ps, hold +14.9 ps, overflow 0 | route-1, RTL 52e22e6 |
-| port registers from the mean clock arrival | 30 ps on ASAP7 | 27.8 ps (SS), 13.9 ps (FF) | route-1, RTL 52e22e6 |
-| core clock at SS and FF, routed, extracted | slack >= 0 | not yet run | |
-| SLVT share | at most 32% | 25.8% after synthesis, 19.5% placed | CI placement, 502af60 |
-| cells outside the approved list | none | none in the synthesis netlist or the placed database | CI placement, 502af60 |
-| size | planned about 50,000; ceiling 100,000 | 70,474 after synthesis, 66,571 placed | CI placement, 502af60 |
-| outline | 1.5:1, wider than tall | 207.47 x 138.24 um (1.5008:1) | CI placement, 502af60 |
-| starting utilization | 56% | 56.0% | CI placement, 502af60 |
-| lost XGEM frames, sustained run | 0 | 0 | bench, 502af60 |
-| sustained run length | at least 40,000 core cycles | 42,848 | bench, 502af60 |
-| codeword interval, decoder rate | at most 124 cycles | 124 | bench, 502af60 |
-| correction latency | at most 64 cycles | 56 | bench, 502af60 |
-| keystream interval | at most 15 cycles | 11 | bench, 502af60 |
-| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | signoff mutants, 502af60 |
-| static IR drop | 2% per rail | not yet run | |
+| core clock setup, routed, extracted | slack >= 0 at SS, TT, FF | +51.9 ps SS, +197.0 ps TT, +276.2 ps FF | release-1 |
+| hold, both modes | slack >= 0 at SS, TT, FF | -5.6 ps SS (one scan input), +1.8 ps TT, +3.6 ps FF; open | release-1 |
+| port registers from the mean clock arrival (core_clk) | 5% of the period, 47.05 ps | 48.3 ps SS, 41.4 ps TT, 39.7 ps FF; open | release-1 |
+| clock slew | 60 ps | 139.6 ps at 96 pins of one gated branch; open | release-1 |
+| data slew | Liberty's 320 ps | 522 ps at 137 pins behind one buffer; open | release-1 |
+| routing and DRC | no violation beyond a stock block's classes | 1 routing spacing violation (open); DRC deck 0 outside stock classes | release-1 |
+| LVS | clean | pass, no open or short | release-1 |
+| static IR drop | 2% per rail | 1.30% VDD, 1.25% VSS | release-1 |
+| power, workload run, TT | reported | 65.9 mW | release-1 |
+| SLVT share | at most 32% | 26.3% after synthesis, 18.0% final | release-1 |
+| cells outside the approved list | none in any netlist | none in 16 netlists and databases | release-1 |
+| size | planned about 50,000; ceiling 100,000 | 70,390 after synthesis, 74,711 placed and routed | release-1 |
+| outline | 1.5:1, wider than tall, 56% starting utilization | die 207.36 x 138.24 um (1.5000:1), 56.0% at the floorplan | release-1 |
+| scan | eight chains, shift through every chain | 10,244 flops in 8 chains, shift simulation passes on the final database | release-1 |
+| RTL matches the final netlist | proof and random cycles | 2,912 of 9,893 registers differ as paired by the check; open | release-1 |
+| lost XGEM frames, sustained run | 0 | 0 | release-1 |
+| sustained run length | at least 40,000 core cycles | 42,848 | release-1 |
+| codeword interval, decoder rate | at most 124 cycles | 124 | release-1 |
+| correction latency | at most 64 cycles | 56 | release-1 |
+| keystream interval | at most 15 cycles | 11 | release-1 |
+| coverage | 90% of lines and branches | 99.77% lines, 99.52% branches | release-1 |
+| mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20 | release-1 |
 
 The bench figures are measured at the ports as `doc/verification.rst` defines
 them. `CHIEN_PAR` is 3 (see `runs/chien_par.rst`).
+
+## RTL freeze and outline
+
+The RTL is frozen at commit 1113b93 (`doc/plan.rst`, *RTL freeze*). At 56%
+starting utilization the frozen netlist gives a die of 207.36 x 138.24 um
+(1.5000:1, 28,665.4 um2) around a core of 199.152 x 133.92 um, derived in
+`doc/plan.rst`, *Floorplan*.
 
 ## Tools
 
@@ -51,8 +68,16 @@ CI runs `.ci/run`, which calls:
 
 That runs the model's self-test, regenerates and compares the test cases, the
 unit benches, the four-state reset simulation, `signoff run --only
-lock,design,bench,mutants`, the flow through global placement with its checks
-(`make ci-place`), and `signoff run --early` on the placed database.
+lock,design,bench,coverage,mutants`, the flow through global placement with its
+checks (`make ci-place`), and `signoff run --early` on the placed database.
+
+`make signoff` rebuilds the level to GDS and runs the whole sign-off: the
+`signoff` command in both modes at every corner, then the project's own checks
+(scan shift simulation on the final database, four-state reset simulation,
+cell-list audit and SLVT share of every netlist and database, floorplan and scan
+targets, clock insertion delay and skew, hand-off views, layout picture). It
+takes hours and runs outside CI. `make views` writes the hand-off views (GDS,
+LEF, Liberty and SPEF per corner, netlist, SDC) under `build/views`.
 
 ## Layout of the repository
 
@@ -71,17 +96,33 @@ lock,design,bench,mutants`, the flow through global placement with its checks
 
 ## Open items
 
-- Detailed routing, GDS, the hand-off views (LEF, Liberty, netlist, SPEF) and
-  the whole sign-off run (`make signoff`). Setup (+1.1 ps) and the port-register
-  spread (27.8 ps of 30) have no margin yet for extraction; hold repair added
-  12,655 buffers, mostly on scan shift paths (`runs/route1.rst`).
-- The scan shift simulation (`scripts/scan_shift_sim.py`) passed on a stitched
-  database of an earlier RTL; it has not yet run on the final netlist.
-- RTL freeze has not been declared.
-- Coverage is not yet measured; it joins CI at RTL freeze.
+Each failure of `release-1` stands in `signoff/pending` with its figure and
+cause; `runs/release1.rst` has the detail.
+
+- Port skew at SS and clock slew on the gated branch of the `out_fifo` output
+  registers, whose clock gate drives one BUFx8 for 95 clock pins.
+- Data slew behind one BUFx24 in the Port-ID filter (160 loads); no
+  `repair_design` runs after global routing.
+- `scan_in[5]` and `scan_in[7]` have no input buffer, and `scan_in[7]` misses
+  hold by 5.6 ps at SS.
+- One spacing violation that detailed routing left at the output FIFO macros.
+- The `rtl` check finds register and macro-input differences between the RTL
+  and the final netlist, while `equiv` and `gatesim` pass; not yet diagnosed.
+- The crossings check failed in `release-1` for want of `[[crossing]]` entries;
+  they were added and the check passed on the same netlist, but no whole run
+  has been made since.
+- The scan shift simulation failed to start in `make signoff` (a relative
+  path); fixed, and it passed by hand on the same database.
+- The scan pins are bunched on the north edge; `flow/pins.tcl` does not spread
+  them.
+- Six mutants of the last draw survive: a reject during the table clear that
+  the ports cannot reach, two that change only idle SRAM pins or test-mode
+  behaviour, and three that change no output by reading of the RTL
+  (`runs/mutants.rst`).
 - At `CHIEN_PAR` = 2 the top-level decoder-rate run gives a codeword interval
   of 127 cycles and a correction latency of 104, although the requirement
   accepts 2 with the same throughput; the design uses 3.
 - The planned size is corrected from about 50,000 to about 70,000 instances
   (`doc/plan.rst`, *Planned size*).
-- Four mutants survive (`runs/mutants.rst`).
+- Figures that rest on the SRAM models are estimates: the macros have only a
+  typical timing view, and their power is what the limits state.
