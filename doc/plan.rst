@@ -366,7 +366,8 @@ the net before the tree is built and hung afterwards on the nearest register
 leaf that is not behind a clock gate, so that the macros are not clocked early
 on a tree of their own. After the tree, ``flow/cts_post.tcl`` moves port
 registers that arrive late one level up and gives early ones a buffer, because
-sign-off allows them 30 ps from the mean arrival on ASAP7. The constraints are
+sign-off allows them 5% of the period (47 ps at 941 ps) from the mean arrival
+on ASAP7; the step aims at 30 ps to leave room for routing. The constraints are
 then read again with the tree built, and setup and hold are repaired at the
 slow and the fast corner together, before detailed placement. Just before
 that, ``flow/scan_reorder.tcl`` orders each scan chain along the built tree:

@@ -53,8 +53,9 @@ Scan reordering after the tree cut the links between clock leaves from 6,991
 to 1,428 (all chains), and hold repair inserted 5,587 buffers for 3,395
 endpoints.
 
-The port registers miss the 30 ps that sign-off allows around the mean
-arrival, by 11 ps at global route. The late ones are the output registers of
+The port registers are 41 ps from the mean arrival at global route, against
+the 30 ps that ``flow/cts_post.tcl`` aims at and the 47.05 ps (5% of the
+period) that sign-off allows; after extraction they miss the latter. The late ones are the output registers of
 ``out_fifo`` (``buffer[0][*]``, 86 flops), 30 to 46 ps after the mean at the
 clock tree. Their clock gate drives a single BUFx8, and that buffer drives all
 95 clock pins of the gated branch. The port-register step of
