@@ -197,6 +197,10 @@ requires 90% of each. The figures below come from::
    * - the ten runs of ``design.json``
      - 99.49% (1765 of 1774)
      - 99.29% (835 of 841)
+   * - the eleven runs, trailer run included, on the frozen RTL (run
+       ``release-1``)
+     - 99.77% (1769 of 1773)
+     - 99.52% (835 of 839)
 
 The overflow and framer_enable runs and the last frames of the contention case
 were added for the points that the first eight runs left out: truncation and
