@@ -96,9 +96,14 @@ checks passed, six failed (rtl, crossings, routing, slack, clocks, electrical),
 and six had nothing to judge. The crossings failure was an omission of the
 configuration, which listed no ``[[crossing]]``; the entries were added and
 ``signoff run --only crossings`` on the same netlist passed, 11 of 11 items.
-Every other failure is a row of ``signoff/pending``. A second run, ``--only
-crossings,clocks,electrical,slack,routing,rtl`` with the pending list in place,
-is recorded below.
+Every other failure is a row of ``signoff/pending``. The whole command was then
+run again on the same build with the pending list and the crossings in place
+(commit 22654ff)::
+
+   SIGNOFF OPEN dstc (not signed off): 24 passed; open: rtl, routing, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+In that run crossings passed (11 of 11 items) and record passed against
+``runs/signoff.csv`` (20 of 20 items); every other figure was unchanged.
 
 Worst slack by mode and corner (sign-off's own extraction, 5% derates)::
 

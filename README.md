@@ -11,8 +11,10 @@ SRAM macros, as one flat level `dstc`.
 **Status: not signed off.** The frozen RTL has been taken through the whole
 flow to GDS and through the whole sign-off once (run `release-1`). Setup, IR
 drop, DRC, LVS, gate-level simulation, equivalence of the final netlist with the
-synthesized one, coverage and mutants pass; the failures of that run are listed
-in `signoff/pending` with their causes, and are the next work.
+synthesized one, coverage and mutants pass. With its failures listed in
+`signoff/pending`, each with its cause, the sign-off command ends SIGNOFF OPEN
+on that build (24 checks pass; rtl, routing, slack, clocks and electrical are
+open). These are the next work.
 
 ## Targets against results
 
@@ -108,9 +110,9 @@ cause; `runs/release1.rst` has the detail.
 - One spacing violation that detailed routing left at the output FIFO macros.
 - The `rtl` check finds register and macro-input differences between the RTL
   and the final netlist, while `equiv` and `gatesim` pass; not yet diagnosed.
-- The crossings check failed in `release-1` for want of `[[crossing]]` entries;
-  they were added and the check passed on the same netlist, but no whole run
-  has been made since.
+- The crossings check failed in the first whole run of `release-1` for want
+  of `[[crossing]]` entries; they were added, and the second whole run on the
+  same build passed it.
 - The scan shift simulation failed to start in `make signoff` (a relative
   path); fixed, and it passed by hand on the same database.
 - The scan pins are bunched on the north edge; `flow/pins.tcl` does not spread
