@@ -86,7 +86,20 @@ proc scan_port_net {block name} {
       return [$output getNet]
     }
   }
-  return $net
+
+  # A port that the RTL leaves unread gets no buffer from placement, so
+  # the chain would start on the port net itself. It gets its own here.
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "${name}_port_buffer"]
+  $buffer setLocation {*}[scan_port_place $block $name]
+  $buffer setPlacementStatus PLACED
+  set buffered [odb::dbNet_create $block "${name}_buffered"]
+  foreach load $loads {
+    $load disconnect
+    $load connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [lindex [scan_signal_pins $buffer OUTPUT] 0] connect $buffered
+  return $buffered
 }
 
 proc scan_port_place {block name} {
