@@ -41,13 +41,17 @@ proc macro_height {name} {
 }
 
 # Output FIFO banks on the east edge, even bank south
+# The banks are 2.16 um (eight rows) apart. Stacked edge to edge, the
+# detailed router left an M4 spacing violation between the odd bank's lowest
+# pin and the even bank's top edge.
 set fifo_channel 10.0
+set fifo_bank_gap 2.16
 set fifo_banks [macros_of fakeram_256x64]
 set fifo_x [expr {$core_ux - [macro_width [lindex $fifo_banks 0]]}]
 set y $core_ly
 foreach bank $fifo_banks {
   place $bank $fifo_x $y R0
-  set y [expr {$y + [macro_height $bank]}]
+  set y [expr {$y + [macro_height $bank] + $fifo_bank_gap}]
 }
 
 # Attribute macros flush south, Port-ID[15] = 0 to the west and mirrored
