@@ -34,5 +34,19 @@ set_io_pin_constraint -region [format "top:%.3f-%.3f" [expr {$middle - 10}] [exp
 set apb [ports_matching {apb_* irq}]
 set_io_pin_constraint -region [format "top:*-%.3f" [expr {$middle - 10}]] \
   -pin_names [concat pclk presetn $apb] -group
-set_io_pin_constraint -region [format "top:%.3f-*" [expr {$middle + 10}]] \
-  -pin_names [ports_matching {test_mode scan_en scan_in* scan_out*}]
+
+# Test pins spread evenly east of core_clk, each chain's input beside its output
+set scan_ports {test_mode scan_en}
+foreach scan_in [ports_matching {scan_in*}] {
+  lappend scan_ports $scan_in [string map {scan_in scan_out} $scan_in]
+}
+if {[llength $scan_ports] != [llength [ports_matching {test_mode scan_en scan_in* scan_out*}]]} {
+  error "pins: scan inputs and outputs do not pair"
+}
+set scan_west [expr {$middle + 10}]
+set scan_step [expr {($die_width - 5 - $scan_west) / [llength $scan_ports]}]
+foreach port $scan_ports {
+  set_io_pin_constraint -region [format "top:%.3f-%.3f" $scan_west [expr {$scan_west + $scan_step / 2}]] \
+    -pin_names [list $port]
+  set scan_west [expr {$scan_west + $scan_step}]
+}
