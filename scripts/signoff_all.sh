@@ -22,11 +22,10 @@ open=0
 failed=0
 results=()
 
-step() {
-  local name=$1
-  shift
-  echo "=== $name"
-  if "$@" > "build/signoff/own/$name.log" 2>&1; then
+# A step's outcome: pass, open (listed in signoff/pending) or failed
+record_step() {
+  local name=$1 status=$2
+  if [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
     results+=("pass  $name")
     echo "--- $name passed"
@@ -48,6 +47,31 @@ step() {
   tail -n 20 "build/signoff/own/$name.log"
 }
 
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  "$@" > "build/signoff/own/$name.log" 2>&1
+  record_step "$name" $?
+}
+
+# A step in the background, judged by finish_step
+start_step() {
+  local name=$1
+  shift
+  echo "=== $name (in the background)"
+  rm -f "build/signoff/own/$name.status"
+  ( "$@" > "build/signoff/own/$name.log" 2>&1; echo $? > "build/signoff/own/$name.status" ) &
+}
+
+finish_step() {
+  local name=$1
+  wait
+  local status=1
+  [ -s "build/signoff/own/$name.status" ] && status=$(cat "build/signoff/own/$name.status")
+  record_step "$name" "$status"
+}
+
 # The level to GDS
 step flow make flow-final
 
@@ -55,7 +79,8 @@ step flow make flow-final
 # SIGNOFF_RECORD=1 writes the figures to runs/signoff.csv, for a run that moved them
 record=()
 [ "${SIGNOFF_RECORD:-0}" = 1 ] && record=(--record)
-step signoff signoff run signoff/dstc.toml -j "$JOBS" "${record[@]}" --out build/signoff/full
+# It runs beside the own checks, which take few threads.
+start_step signoff signoff run signoff/dstc.toml -j "$JOBS" "${record[@]}" --out build/signoff/full
 
 # Own checks on the final database and netlists
 step scan_shift python3 scripts/scan_shift_sim.py "$RESULTS/6_final.odb" \
@@ -66,6 +91,7 @@ step floorplan make flow-floorplan-check DSTC_CHECKED_ODB="$(pwd)/$RESULTS/6_fin
 step clock_report make clock-report
 step views make views
 step picture make flow-routed-picture
+finish_step signoff
 
 echo
 printf '%s\n' "${results[@]}"
