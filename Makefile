@@ -3,7 +3,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 JOBS ?= 8
 
-.PHONY: all model cases check-cases unit bench four-state quick ci ci-early signoff clean
+.PHONY: all model cases check-cases unit bench chien-par four-state quick ci ci-early signoff clean
 
 all: ci
 
@@ -26,6 +26,11 @@ unit:
 # top-level bench outside signoff, for debugging
 bench:
 	bash scripts/run_bench.sh
+
+# top-level decoder-rate run at other CHIEN_PAR values against the locked limits
+CHIEN_PAR_VALUES ?= 2 6
+chien-par:
+	$(PYTHON) scripts/chien_par.py $(CHIEN_PAR_VALUES)
 
 four-state:
 	bash scripts/four_state_reset.sh

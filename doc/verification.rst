@@ -169,6 +169,11 @@ seen to fail once on a bad input, made in a scratch copy under ``build/``.
    * - ``scripts/write_views.tcl``, ``write_timing_views.tcl`` (``make views``)
      - every hand-off view is written and not empty
      - a missing SPEF; an expected view that nothing writes
+   * - ``scripts/chien_par.py`` (``make chien-par``)
+     - the top-level decoder-rate figures at other values of ``CHIEN_PAR``
+       against the locked limits; fails on a missing figure or a failed run
+     - ``CHIEN_PAR`` = 2 (interval 127, latency 104); a value that does not
+       build; a run result without its latency line
    * - ``scripts/rs_gf_tables.py --check``
      - the GF tables in ``rtl/rs_gf_pkg.sv`` equal the generator's
      - the tables before they were regenerated

@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 root=$(pwd)
-out=$root/build/bench
+out=${BENCH_OUT:-$root/build/bench}
 mkdir -p "$out"
 
 command -v verilator >/dev/null || { echo "FAIL: verilator not found"; exit 1; }
@@ -22,6 +22,17 @@ else
   done
 fi
 sources=${BENCH_SOURCES:-$sources}
+
+# The bench instantiates dstc without parameters, so another CHIEN_PAR is built from a copy of the top.
+if [ -n "${BENCH_CHIEN_PAR:-}" ]; then
+  top=$(echo "$sources" | tr ' ' '\n' | grep -m 1 '/dstc\.sv$\|^dstc\.sv$') || { echo "FAIL: no dstc.sv among the sources"; exit 1; }
+  sed "s/^\( *parameter int CHIEN_PAR = \)[0-9]*$/\1$BENCH_CHIEN_PAR/" "$top" > "$out/dstc.sv"
+  if ! grep -qx "  parameter int CHIEN_PAR = $BENCH_CHIEN_PAR" "$out/dstc.sv"; then
+    echo "FAIL: CHIEN_PAR of $top could not be set to $BENCH_CHIEN_PAR"
+    exit 1
+  fi
+  sources=$(echo "$sources" | tr ' ' '\n' | sed "s|^$top\$|$out/dstc.sv|" | paste -sd ' ' -)
+fi
 if [ $# -gt 0 ]; then
   runs=()
   for name in "$@"; do
@@ -31,7 +42,7 @@ fi
 
 # build
 rm -rf "$out/obj"
-if ! verilator --binary --timing -j 4 --timescale 1ns/1ps --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+if ! verilator --binary --timing -j "${BENCH_JOBS:-4}" --timescale 1ns/1ps --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
     --top-module dstc_tb --Mdir "$out/obj" -o dstc_tb -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
     $sources macros/models/*.sv tb/*.sv > "$out/build.log" 2>&1; then
   grep -m 5 '%Error' "$out/build.log"

@@ -122,8 +122,12 @@ cause; `runs/release1.rst` has the detail.
   behaviour, and three that change no output by reading of the RTL
   (`runs/mutants.rst`).
 - At `CHIEN_PAR` = 2 the top-level decoder-rate run gives a codeword interval
-  of 127 cycles and a correction latency of 104, although the requirement
-  accepts 2 with the same throughput; the design uses 3.
+  of 127 cycles and a correction latency of 104 (`make chien-par`), although
+  the requirement accepts 2 with the same throughput. The decoder itself keeps
+  pace at 2. The output FIFO holds each frame's last word until its codeword's
+  status, which at 2 comes 43 cycles after the next codeword has entered, so
+  the next codeword's first frame waits. The design uses 3
+  (`runs/chien_par.rst`).
 - The planned size is corrected from about 50,000 to about 70,000 instances
   (`doc/plan.rst`, *Planned size*).
 - Figures that rest on the SRAM models are estimates: the macros have only a
