@@ -118,7 +118,7 @@ def database_counts(path):
     with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as handle:
         handle.write(script)
     try:
-        run = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", "4", "-exit", handle.name],
+        run = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", handle.name],
                              capture_output=True, text=True, timeout=1800)
     except (OSError, subprocess.TimeoutExpired) as error:
         raise Unreadable(f"{path}: openroad failed: {error}")
@@ -138,26 +138,30 @@ def database_counts(path):
 def audit(path, cells, blocks, barred):
     counts = database_counts(path) if path.suffix == ".odb" else verilog_counts(path)
     problems = []
+    off_list = 0
     for name, count in sorted(counts.items()):
         if name in blocks:
             continue
         if name not in cells:
             problems.append(f"{count} x {name}: not a cell of the kit")
+            off_list += count
         elif name in barred:
             problems.append(f"{count} x {name}: {barred[name]}")
+            off_list += count
     logic = {name: count for name, count in counts.items() if name not in blocks and not PHYSICAL_ONLY.match(name)}
     total = sum(logic.values())
     slvt = sum(count for name, count in logic.items() if name.endswith("_ASAP7_75t_SL"))
     share = 100.0 * slvt / total if total else 0.0
     if share > SLVT_LIMIT_PERCENT:
         problems.append(f"SLVT share {share:.1f}% above {SLVT_LIMIT_PERCENT:g}%")
-    return total, slvt, share, problems
+    return total, off_list, slvt, share, problems
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--platform", required=True, help="ORFS platform folder (asap7)")
     parser.add_argument("--dont-use", help="the flow's don't-use list; default: built afresh from the kit")
+    parser.add_argument("--run", help="run and commit that built the files, printed above the table")
     parser.add_argument("files", nargs="+", help="netlists (.v) and databases (.odb)")
     args = parser.parse_args()
 
@@ -167,16 +171,23 @@ def main():
         print(f"cell audit: {error}")
         return 2
     status = 0
-    print(f"{'file':<40} {'cells':>8} {'SLVT':>8} {'share':>7}  verdict")
+    if args.run:
+        print(f"Cell-list audit of {args.run}")
+    approved = len(cells - set(barred))
+    print(f"Approved list: {approved} of the kit's {len(cells)} cells; SLVT share at most {SLVT_LIMIT_PERCENT:g}% of cells")
+    print("Every cell is checked against the list; the counts leave out macros, taps, fillers and decaps.")
+    print()
+    print(f"{'file':<44} {'cells':>8} {'off list':>8} {'SLVT':>8} {'share':>7}  verdict")
     for name in args.files:
         path = Path(name)
+        label = f"{path.parent.name}/{path.name}"
         try:
-            total, slvt, share, problems = audit(path, cells, blocks, barred)
+            total, off_list, slvt, share, problems = audit(path, cells, blocks, barred)
         except Unreadable as error:
-            print(f"{path.name:<40} {'':>8} {'':>8} {'':>7}  UNREADABLE {error}")
+            print(f"{label:<44} {'':>8} {'':>8} {'':>8} {'':>7}  UNREADABLE {error}")
             status = max(status, 2)
             continue
-        print(f"{path.name:<40} {total:>8} {slvt:>8} {share:>6.1f}%  {'FAIL' if problems else 'pass'}")
+        print(f"{label:<44} {total:>8} {off_list:>8} {slvt:>8} {share:>6.1f}%  {'FAIL' if problems else 'pass'}")
         for problem in problems:
             print(f"    {problem}")
         if problems:
