@@ -92,5 +92,20 @@ views: $(if $(filter $(DSTC_RESULTS)/6_final.odb,$(DSTC_VIEWS_ODB)),flow-final)
 	  if [ ! -s $(DSTC_VIEWS)/$$view ]; then echo "views: $(DSTC_VIEWS)/$$view is missing or empty"; exit 1; fi; \
 	done; echo "views: $(DSTC_VIEW_FILES) in $(DSTC_VIEWS)"
 
+# Cell-list audit of every netlist and database that the flow and the views wrote
+# Synthesis, the final netlist and database and the views' netlist are named,
+# so that a missing one fails; every other stage, and an ECO's variant, is found.
+DSTC_AUDIT_RESULTS ?= $(DSTC_WORK)/results/asap7/dstc
+DSTC_AUDIT_FILES ?= $(sort $(addprefix $(DSTC_AUDIT_RESULTS)/base/,1_2_yosys.v 6_final.v 6_final.odb) \
+  $(wildcard $(DSTC_AUDIT_RESULTS)/*/*.v $(DSTC_AUDIT_RESULTS)/*/*.odb)) $(DSTC_VIEWS)/dstc.v
+DSTC_AUDIT_RUN ?= commit $(shell git rev-parse --short HEAD)
+DSTC_AUDIT_REPORT ?= $(DSTC_ROOT)/build/audit/cell_audit.txt
+
+.PHONY: audit
+audit:
+	@mkdir -p $(dir $(DSTC_AUDIT_REPORT))
+	@$(PYTHON) scripts/cell_audit.py --platform $(FLOW_HOME)/platforms/asap7 --run "$(DSTC_AUDIT_RUN)" \
+	  $(DSTC_AUDIT_FILES) > $(DSTC_AUDIT_REPORT); status=$$?; cat $(DSTC_AUDIT_REPORT); exit $$status
+
 clean:
 	rm -rf build/*
