@@ -68,26 +68,35 @@ clock-report: $(if $(filter $(DSTC_RESULTS)/6_final.odb,$(DSTC_CLOCK_ODB)),flow-
 	cat $(DSTC_CLOCK_REPORT)/clock_slow.txt <(echo) $(DSTC_CLOCK_REPORT)/clock_fast.txt > $(DSTC_CLOCK_REPORT)/clock_report.txt
 	cat $(DSTC_CLOCK_REPORT)/clock_slow.tsv <(tail -n +2 $(DSTC_CLOCK_REPORT)/clock_fast.tsv) > $(DSTC_CLOCK_REPORT)/clock_report.tsv
 
-# Hand-off views: GDS, abstract LEF, netlist, SDC, and Liberty and SPEF for each corner
-# Each corner's timing view is written in a session of its own.
+# Hand-off views: GDS, abstract LEF, netlist, stand-alone SDC by mode, and Liberty and SPEF for each corner
+# Each corner's timing view is written in a session of its own. Pointed at
+# another build's database, the target writes views without running the flow.
 DSTC_VIEWS_ODB ?= $(DSTC_RESULTS)/6_final.odb
-DSTC_VIEWS_SDC ?= $(DSTC_RESULTS)/6_final.sdc
 DSTC_VIEWS_SPEF ?= $(DSTC_RESULTS)/6_final.spef
+DSTC_VIEWS_SPEF_SLOW ?= $(DSTC_VIEWS_SPEF)
+DSTC_VIEWS_SPEF_FAST ?= $(DSTC_VIEWS_SPEF)
 DSTC_VIEWS_GDS ?= $(DSTC_RESULTS)/6_final.gds
 DSTC_VIEWS ?= $(DSTC_ROOT)/build/views
-DSTC_VIEW_FILES = dstc.gds dstc.lef dstc.v dstc.sdc dstc_slow.lib dstc_fast.lib dstc_slow.spef dstc_fast.spef
+DSTC_VIEWS_THREADS ?= 2
+DSTC_VIEW_FILES = dstc.gds dstc.lef dstc.v dstc.sdc dstc_shift.sdc dstc_slow.lib dstc_fast.lib dstc_slow.spef dstc_fast.spef
 
-views: $(if $(filter $(DSTC_RESULTS)/6_final.odb,$(DSTC_VIEWS_ODB)),flow-final)
+views: $(DSTC_DONT_USE) $(if $(filter $(DSTC_RESULTS)/6_final.odb,$(DSTC_VIEWS_ODB)),flow-final)
 	rm -f $(addprefix $(DSTC_VIEWS)/,$(DSTC_VIEW_FILES))
 	mkdir -p $(DSTC_VIEWS)
 	cp $(DSTC_VIEWS_GDS) $(DSTC_VIEWS)/dstc.gds
-	$(call dstc_openroad,$(DSTC_VIEWS)/logs) RUN_SCRIPT=$(DSTC_ROOT)/scripts/write_views.tcl RUN_LOG_NAME_STEM=physical \
-	  DSTC_VIEWS_ODB=$(DSTC_VIEWS_ODB) DSTC_VIEWS_SDC=$(DSTC_VIEWS_SDC) DSTC_VIEWS_OUTPUT=$(DSTC_VIEWS)
-	set -e; for corner in slow fast; do \
-	  $(call dstc_openroad,$(DSTC_VIEWS)/logs) RUN_SCRIPT=$(DSTC_ROOT)/scripts/write_timing_views.tcl RUN_LOG_NAME_STEM=$$corner \
-	    DSTC_VIEWS_CORNER=$$corner DSTC_VIEWS_ODB=$(DSTC_VIEWS_ODB) DSTC_VIEWS_SDC=$(DSTC_VIEWS_SDC) \
-	    DSTC_VIEWS_SPEF=$(DSTC_VIEWS_SPEF) DSTC_VIEWS_OUTPUT=$(DSTC_VIEWS); \
-	done
+	tclsh scripts/write_top_sdc.tcl flow/constraints/dstc_func.sdc $(DSTC_VIEWS)/dstc.sdc
+	tclsh scripts/write_top_sdc.tcl flow/constraints/dstc_shift.sdc $(DSTC_VIEWS)/dstc_shift.sdc
+	$(call dstc_openroad,$(DSTC_VIEWS)/logs) NUM_CORES=$(DSTC_VIEWS_THREADS) \
+	  RUN_SCRIPT=$(DSTC_ROOT)/scripts/write_views.tcl RUN_LOG_NAME_STEM=physical \
+	  DSTC_VIEWS_ODB=$(DSTC_VIEWS_ODB) DSTC_VIEWS_OUTPUT=$(DSTC_VIEWS)
+	$(call dstc_openroad,$(DSTC_VIEWS)/logs) NUM_CORES=$(DSTC_VIEWS_THREADS) \
+	  RUN_SCRIPT=$(DSTC_ROOT)/scripts/write_timing_views.tcl RUN_LOG_NAME_STEM=slow \
+	  DSTC_VIEWS_CORNER=slow DSTC_VIEWS_ODB=$(DSTC_VIEWS_ODB) DSTC_VIEWS_SDC=$(DSTC_VIEWS)/dstc.sdc \
+	  DSTC_VIEWS_SPEF=$(DSTC_VIEWS_SPEF_SLOW) DSTC_VIEWS_OUTPUT=$(DSTC_VIEWS)
+	$(call dstc_openroad,$(DSTC_VIEWS)/logs) NUM_CORES=$(DSTC_VIEWS_THREADS) \
+	  RUN_SCRIPT=$(DSTC_ROOT)/scripts/write_timing_views.tcl RUN_LOG_NAME_STEM=fast \
+	  DSTC_VIEWS_CORNER=fast DSTC_VIEWS_ODB=$(DSTC_VIEWS_ODB) DSTC_VIEWS_SDC=$(DSTC_VIEWS)/dstc.sdc \
+	  DSTC_VIEWS_SPEF=$(DSTC_VIEWS_SPEF_FAST) DSTC_VIEWS_OUTPUT=$(DSTC_VIEWS)
 	@set -e; for view in $(DSTC_VIEW_FILES); do \
 	  if [ ! -s $(DSTC_VIEWS)/$$view ]; then echo "views: $(DSTC_VIEWS)/$$view is missing or empty"; exit 1; fi; \
 	done; echo "views: $(DSTC_VIEW_FILES) in $(DSTC_VIEWS)"
