@@ -79,17 +79,19 @@ step flow make flow-final
 # SIGNOFF_RECORD=1 writes the figures to runs/signoff.csv, for a run that moved them
 record=()
 [ "${SIGNOFF_RECORD:-0}" = 1 ] && record=(--record)
-# It runs beside the own checks, which take few threads.
+# Hand-off views first, since the sign-off command compares them with the
+# committed ones. The command then runs beside the own checks, which take few
+# threads.
+step views make views
 start_step signoff signoff run signoff/dstc.toml -j "$JOBS" "${record[@]}" --out build/signoff/full
 
 # Own checks on the final database and netlists
 step scan_shift python3 scripts/scan_shift_sim.py "$RESULTS/6_final.odb" \
   --chains "$RESULTS/scan_chains_cts.tsv" --work build/signoff/own/scan_final
 step four_state bash scripts/four_state_reset.sh
-step cell_audit bash -c "python3 scripts/cell_audit.py --platform \${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7 $RESULTS/*.v $RESULTS/*.odb"
+step cell_audit make audit
 step floorplan make flow-floorplan-check DSTC_CHECKED_ODB="$(pwd)/$RESULTS/6_final.odb"
 step clock_report make clock-report
-step views make views
 step picture make flow-routed-picture
 finish_step signoff
 
