@@ -3,12 +3,34 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
-# Coarse synthesis, units of the keep size and above stay modules
+# Units to keep
+# Units of the keep size and above stay modules. Their size is estimated on a
+# trial coarse synthesis, in which register arrays are still memories, and the
+# design from before that trial is then taken up again.
+design -save elaborated
 synth -run :fine
 convert_liberty_areas
 keep_hierarchy -min_cost $::env(SYNTH_MINIMUM_KEEP_SIZE)
-synth -flatten -run coarse:fine {*}$::env(SYNTH_ARGS)
-synth -top $::env(DESIGN_NAME) -run fine: {*}$::env(SYNTH_ARGS)
+set kept_units [tee -q -s result.string select -list-mod A:keep_hierarchy]
+design -load elaborated
+foreach unit $kept_units {
+  setattr -mod -set keep_hierarchy 1 $unit
+}
+
+# Register arrays to flops
+# Arrays are mapped here, before the memory passes trim constant bits and
+# join words into wide ports, because memory_map names each flop by word and
+# bit after those passes. The names then point at other bits of the RTL's
+# array, and sign-off's rtl check pairs registers by name.
+yosys proc
+memory_collect
+memory_map
+
+# Coarse synthesis
+# No FSM recoding, so that state registers keep the RTL's encoding and names.
+synth -nofsm -run :fine
+synth -flatten -nofsm -run coarse:fine {*}$::env(SYNTH_ARGS)
+synth -top $::env(DESIGN_NAME) -nofsm -run fine: {*}$::env(SYNTH_ARGS)
 
 chformal -remove
 delete t:\$print
