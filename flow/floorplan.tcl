@@ -38,6 +38,9 @@ set macro_stack [expr {$attribute_height + $ram_height + 14.0}]
 # tracks. The width then gives the utilization, and the side margins, on the
 # 0.108 um grid of sites and M1 and M3 tracks, make the die 1.5:1. Where the
 # macro stack sets the height, the width follows the aspect instead.
+# The die width is fixed by the aspect first. Where the core is an odd number
+# of columns narrower, the east margin takes the extra column, so that the
+# die never grows past the outline's area.
 set height_step 4.32
 set column 0.108
 set margin_y 2.16
@@ -46,8 +49,8 @@ set core_height [expr {$height_step * ceil($core_height / $height_step)}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 set narrowest [expr {$aspect * ($die_height - $height_step) - 2 * $margin_y}]
 set core_width [expr {$column * round(max($core_area / $core_height, $narrowest) / $column)}]
-set margin_x [expr {$column * round(($aspect * $die_height - $core_width) / 2 / $column)}]
-set die_width [expr {$core_width + 2 * $margin_x}]
+set die_width [expr {$column * floor($aspect * $die_height / $column + 1e-6)}]
+set margin_x [expr {$column * floor(($die_width - $core_width) / 2 / $column + 1e-6)}]
 if {$margin_x < $margin_y} {
   error "floorplan: side margin $margin_x um is below $margin_y um"
 }
