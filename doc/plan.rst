@@ -287,27 +287,33 @@ counted at the size of the scan twins that replace them just after. The height
 is a whole number of row pairs and M4 tracks (a step of 4.32 um), is never less
 than the east macro stack (84 um attribute macro, 21.6 um RAM and a 14 um strip
 of rows between them), and has a 2.16 um margin above and below. The width then
-gives the utilization on the 0.108 um site grid, and the side margins make the
-die 1.5:1.
+gives the utilization on the 0.108 um site grid. The die width is fixed at 1.5
+times the die height, and the side margins take what the core leaves, the east
+one a column more where the remainder is odd. The die area is a locked goal of
+the specification (at most 28,666 um2), which is this outline at 56% for the
+frozen RTL.
 
-With the frozen RTL the netlist has 10,053.0 um2 of cells (scan twins counted)
-and 8,716.0 um2 of macros, so the derivation runs as follows:
+Synthesis keeps the RTL's register names and state codes (``runs/rtl_check.rst``),
+which gives 10,060.7 um2 of cells (scan twins counted) against 10,053.0 um2 at
+release-1, and 8,716.0 um2 of macros. The derivation runs as follows:
 
 =====================================  ===========================================
-core area                              10,053.0 / 0.56 + 8,716.0 = 26,667.8 um2
-core height                            sqrt(26,667.8 / 1.5) = 133.34, up to 31 x 4.32 = 133.92 um
+core area                              10,060.7 / 0.56 + 8,716.0 = 26,681.5 um2
+core height                            sqrt(26,681.5 / 1.5) = 133.37, up to 31 x 4.32 = 133.92 um
 die height                             133.92 + 2 x 2.16 = 138.24 um
-core width                             26,667.8 / 133.92 = 199.13, on the grid 199.152 um
-side margin                            (1.5 x 138.24 - 199.152) / 2 = 4.104 um
-die width                              199.152 + 2 x 4.104 = 207.36 um
+core width                             26,681.5 / 133.92 = 199.24, on the grid 199.26 um
+die width                              1.5 x 138.24 = 207.36 um
+side margins                           (207.36 - 199.26) / 2 = 4.05, so 3.996 um west and 4.104 um east
 =====================================  ===========================================
 
 The outline is therefore a die of 207.36 x 138.24 um (1.5000:1, die area
-28,665.4 um2) around a core of 199.152 x 133.92 um (26,670.4 um2), at 56.0%
-utilization, as the floorplan step of run ``release-1`` printed it. The RTL
-before the freeze (52e22e6, runs ``route-1`` and ``route-2``) had 10,060.7 um2
-of cells and gave a core one site wider (199.26 um) and a die of 207.468 um. The east macro stack (119.6 um) is below the core height, so the
-utilization sets the height.
+28,665.4 um2) around a core of 199.26 x 133.92 um (26,685.9 um2), at 56.0%
+utilization, as the floorplan step printed it on the netlist of commit 8619a29.
+At release-1 the core was one column narrower (199.152 um) with both margins at
+4.104 um. Before this change the side margins were equal, which made the die
+207.468 um wide for the present netlist and broke the goal by 14.9 um2. The east
+macro stack (119.6 um) is below the core height, so the utilization sets the
+height.
 
 The macros are placed by ``flow/macro_place.tcl`` from the data flow:
 
