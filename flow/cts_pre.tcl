@@ -1,7 +1,8 @@
 # Before the clock tree
 
-# The platform estimates clock wires at 51 ohm/um, the tree is routed near M5 at 19.
-set_wire_rc -clock -layer M5
+# The platform estimates clock wires at 51 ohm/um. The trees route on M4
+# across and M5 up and down, at about 20.
+set_wire_rc -clock -layers {M4 M5}
 
 # Macro clock pins
 # The tree builder gives the SRAMs a macro tree of their own, clocked well ahead

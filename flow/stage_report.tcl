@@ -122,6 +122,36 @@ proc report_stage_timing {stage} {
         [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] [llength $at_ports] $off $farthest]
     }
   }
+  # Clock pins, and the electrical limits of the data nets
+  puts $report ""
+  set worst_slew 0.0
+  set worst_pin ""
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  puts $report [format "clock pin slew, worst corner: %.1f ps at %s" $worst_slew $worst_pin]
+  set widest 0
+  set widest_net ""
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr sinks
+      }
+    }
+    if {$sinks > $widest} {
+      set widest $sinks
+      set widest_net [$net getName]
+    }
+  }
+  puts $report "widest clock net: $widest pins on $widest_net"
   close $report
 
   # Skew and insertion delay from the timer
