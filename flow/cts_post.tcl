@@ -140,8 +140,9 @@ foreach entry $::dstc_macro_clock_pins {
 # each branch spans a few ps. A gate whose registers arrive on average more
 # than 12 ps before their clock's mean gets BUFx4 buffers in front of its
 # clock pin, about one for each 25 ps. One more than 12 ps after it moves up
-# to the net above the tree buffer that drives it, and back again if the next
-# round finds it no nearer the mean, since the upper net can be far away.
+# to the net above the tree buffer that drives it, past any chain of delay
+# buffers that the tree builder put there, and back again if the next round
+# finds it no nearer the mean, since the upper net can be far away.
 set_propagated_clock [all_clocks]
 set gate_limit 12e-12
 set delay_buffers 0
@@ -182,9 +183,17 @@ for {set round 0} {$round < 4} {incr round} {
     } elseif {$offset > $gate_limit && $gate ni $settled} {
       set driver [[$clock_pin getNet] getFirstOutput]
       if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] in $tree_buffers} {
+        set upper [[[$driver getInst] findITerm A] getNet]
+        while {[llength [$upper getITerms]] == 2} {
+          set chain [$upper getFirstOutput]
+          if {$chain eq "NULL" || [[[$chain getInst] getMaster] getName] ni $tree_buffers} {
+            break
+          }
+          set upper [[[$chain getInst] findITerm A] getNet]
+        }
         dict set moved $gate [list [$clock_pin getNet] $offset]
         $clock_pin disconnect
-        $clock_pin connect [[[$driver getInst] findITerm A] getNet]
+        $clock_pin connect $upper
         incr lifted
       }
     }
