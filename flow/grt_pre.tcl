@@ -12,3 +12,12 @@ set_global_routing_layer_adjustment M4 0.35
 set_global_routing_layer_adjustment M5 0.15
 set_global_routing_layer_adjustment M6 0.15
 set_global_routing_layer_adjustment M7 0.15
+
+# Electrical limits for the repair on the global routes
+# The fanout limit is what splits a net such as the select of the Port-ID
+# filter's read-data mux (160 loads): its slew read 136 ps on the global routes
+# and 522 ps after extraction. repair_design fixes slew to 20% under the limit
+# to leave room for extraction.
+set_max_fanout $::env(DSTC_MAX_FANOUT) [current_design]
+set_max_transition $::env(DSTC_MAX_TRANSITION) [current_design]
+set ::env(SLEW_MARGIN) 20
