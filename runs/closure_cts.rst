@@ -9,8 +9,9 @@ its port registers, the data slew of one high-fanout net, and the hold margin.
 Timing in the flow is at SS for setup and at FF for hold, in one session, with
 the flow constraints and estimated parasitics. Four tree runs were made; the
 record gives the last one, with the flow files of commit 3d54167, and the
-failed ones below it. The figures come from the flow's stage summaries;
-``make clock-report`` was not run on these databases.
+failed ones below it. The figures come from the flow's stage summaries and,
+at global route, from ``make clock-report`` on ``5_1_grt.odb`` with parasitics
+estimated from the global routes.
 
 Causes
 ------
@@ -176,6 +177,18 @@ Global routing of the same tree, after the flow's repair and the extra
    * - cells, utilization
      - 74,711, 58.4%
      - 74,557, 59.2%
+
+From ``make clock-report`` on the global-route database::
+
+   clock     corner group  count      min     mean      max     skew off_mean
+   core_clk  slow   all    10037    337.2    362.5    421.0     83.7     58.5
+   core_clk  slow   port     254    339.1    356.4    377.4     38.2     23.3
+   core_clk  fast   all    10037    198.6    213.8    262.9     64.2     49.1
+   core_clk  fast   port     254    204.6    209.5    235.7     31.2     21.9
+
+The SRAM clock pins hang on the register tree and arrive 6.3 to 30.5 ps after
+the register mean at SS (17 to 46 ps in ``release-1``, extracted). The latest
+registers are the key-expansion write data of ``u_aes_ctr``.
 
 The setup repair at global route started from -66.5 ps on scan-enable pins
 (``u_xgem_delineator/fifo[0][79]$_DFFE_PP_/SE``), where the fanout limit had
