@@ -93,10 +93,10 @@ foreach root [lsort -unique [lmap entry $::dstc_macro_clock_pins {lindex $entry 
 }
 
 # Macro clock pins on the register tree
-# Each pin joins the nearest leaf, so the macro is clocked with the registers
-# around it. Beyond 25 um a copy of that leaf buffer, fed from the same net,
-# stands at the pin and drives it alone.
-set reach [expr {25 * $dbu}]
+# Each pin gets a copy of the nearest leaf buffer, fed from the same net and
+# placed at the pin, so the macro is clocked with the registers around it.
+# The copy drives the pin alone. The codeword buffer's two clock pins on a
+# register leaf gave its 12 registers 71 ps of clock slew at TT.
 set copies 0
 foreach entry $::dstc_macro_clock_pins {
   lassign $entry inst_name pin_name root
@@ -116,11 +116,6 @@ foreach entry $::dstc_macro_clock_pins {
     error "clock tree: no register leaf of $root for $inst_name/$pin_name"
   }
 
-  if {$distance <= $reach} {
-    $iterm connect [[$nearest findITerm Y] getNet]
-    puts [format "Clock tree: %s/%s on %s, %.1f um away" $inst_name $pin_name [$nearest getName] [expr {$distance / double($dbu)}]]
-    continue
-  }
   set copy [odb::dbInst_create $block [$nearest getMaster] "clkbuf_macro_$copies"]
   set net [odb::dbNet_create $block "clknet_macro_$copies"]
   $net setSigType CLOCK
@@ -143,6 +138,9 @@ foreach entry $::dstc_macro_clock_pins {
 # to the net above the tree buffer that drives it, past any chain of delay
 # buffers that the tree builder put there, and back again if the next round
 # finds it no nearer the mean, since the upper net can be far away.
+# A moved gate gets a BUFx8 of its own at its clock pin. Hung on the upper
+# net directly, 30 gates shared one net 79 x 113 um wide, and their clock
+# pins saw 185 ps of slew at TT.
 set_propagated_clock [all_clocks]
 set gate_limit 12e-12
 set delay_buffers 0
@@ -165,8 +163,12 @@ for {set round 0} {$round < 4} {incr round} {
     if {[dict exists $lifts $gate]} {
       lassign [dict get $lifts $gate] original before
       if {abs($offset) >= abs($before)} {
+        set lift_net [$clock_pin getNet]
+        set lift_buffer [[$lift_net getFirstOutput] getInst]
         $clock_pin disconnect
         $clock_pin connect $original
+        odb::dbInst_destroy $lift_buffer
+        odb::dbNet_destroy $lift_net
         lappend settled $gate
         incr returned
         continue
@@ -182,7 +184,8 @@ for {set round 0} {$round < 4} {incr round} {
       }
     } elseif {$offset > $gate_limit && $gate ni $settled} {
       set driver [[$clock_pin getNet] getFirstOutput]
-      if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] in $tree_buffers} {
+      if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] in $tree_buffers
+          && ![string match clkbuf_lift_* [[$driver getInst] getName]]} {
         set upper [[[$driver getInst] findITerm A] getNet]
         while {[llength [$upper getITerms]] == 2} {
           set chain [$upper getFirstOutput]
@@ -192,8 +195,7 @@ for {set round 0} {$round < 4} {incr round} {
           set upper [[[$chain getInst] findITerm A] getNet]
         }
         dict set moved $gate [list [$clock_pin getNet] $offset]
-        $clock_pin disconnect
-        $clock_pin connect $upper
+        insert_clock_buffer BUFx8_ASAP7_75t_L $upper [list $clock_pin] lift_$lifted
         incr lifted
       }
     }
