@@ -3,7 +3,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 JOBS ?= 8
 
-.PHONY: all model cases check-cases unit bench four-state quick ci ci-early signoff clean
+.PHONY: all model cases check-cases unit bench four-state quick ci ci-early ci-early-run signoff clean
 
 all: ci
 
@@ -37,8 +37,16 @@ quick:
 include flow/flow.mk
 
 # constraints and taps of the placed design, judged by signoff before routing
+ci_early = signoff run signoff/dstc.toml --early $(DSTC_RESULTS)/3_3_place_gp.odb -j $(JOBS) --out build/signoff/early
+
 ci-early: $(DSTC_STAMPS)/global_place.done
-	signoff run signoff/dstc.toml --early $(DSTC_RESULTS)/3_3_place_gp.odb -j $(JOBS) --out build/signoff/early
+	$(ci_early)
+
+# The same on the database already placed, without the flow's stamps, so that CI can
+# run it beside ci-place.
+ci-early-run:
+	@test -f $(DSTC_RESULTS)/3_3_place_gp.odb || { echo "ci-early-run: no placed database"; exit 1; }
+	$(ci_early)
 
 ci:
 	bash scripts/ci.sh

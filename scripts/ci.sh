@@ -1,42 +1,85 @@
 #!/usr/bin/env bash
-# CI steps: every step runs, and any failure fails the whole
+# CI steps in two lanes side by side: every step runs, and any failure fails the whole
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
+rm -f build/ci/*.result
 
-passed=0
-failed=0
-failures=()
+# Threads
+# The flow lane keeps the flow's own count (DSTC_THREADS, 8). The source lane
+# and the early check get CI_JOBS, so that both lanes stay within the cores.
+CI_JOBS=${CI_JOBS:-6}
+ci_start=$SECONDS
 
 step() {
   local name=$1
   shift
-  echo "=== $name"
+  local start=$SECONDS
+  echo "=== $name started at $((start - ci_start)) s"
   if "$@" > "build/ci/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "--- $name passed"
+    echo "passed $((SECONDS - start))" > "build/ci/$name.result"
+    echo "--- $name passed in $((SECONDS - start)) s"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "--- $name FAILED; last lines:"
+    echo "failed $((SECONDS - start))" > "build/ci/$name.result"
+    echo "--- $name FAILED in $((SECONDS - start)) s; last lines:"
     tail -n 30 "build/ci/$name.log"
   fi
 }
 
-# sources and benches
-step model make model
-step cases make check-cases
-step unit make unit
-step four_state make four-state
-step signoff_quick make quick
+# A step whose input failed to build is counted as failed without running.
+skipped() {
+  echo "skipped: $2" > "build/ci/$1.log"
+  echo "failed 0" > "build/ci/$1.result"
+  echo "--- $1 FAILED: $2"
+}
 
-# flow through global placement, its checks, and signoff's early run on it
-step place make ci-place
-step early make ci-early
+# sources and benches
+source_lane() {
+  step model make model
+  step cases make check-cases
+  step unit make unit
+  step four_state make four-state
+  step signoff_quick make quick JOBS="$CI_JOBS"
+  # Decoder-rate runs at CHIEN_PAR 2 and 6 go here, as a step of this lane.
+}
+
+# flow through global placement, then its checks and signoff's early run side by side
+# The two run as separate makes only after global placement has been built, because
+# each make rewrites the flow's content stamps.
+flow_lane() {
+  step global_place make flow-global-place
+  if grep -q '^passed' build/ci/global_place.result; then
+    step place make ci-place &
+    step early make ci-early-run JOBS="$CI_JOBS" &
+    wait
+  else
+    skipped place "global placement failed"
+    skipped early "global placement failed"
+  fi
+}
+
+flow_lane &
+source_lane &
+wait
 
 echo
-for name in "${failures[@]}"; do
-  echo "failed: $name"
+passed=0
+failed=0
+for result in build/ci/*.result; do
+  name=$(basename "$result" .result)
+  read -r verdict seconds < "$result"
+  printf '%-14s %-7s %5d s\n' "$name" "$verdict" "$seconds"
+  if [ "$verdict" = passed ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
 done
-echo "ci: $passed passed, $failed failed"
+for name in model cases unit four_state signoff_quick global_place place early; do
+  if [ ! -f "build/ci/$name.result" ]; then
+    echo "$name            missing"
+    failed=$((failed + 1))
+  fi
+done
+echo "ci: $passed passed, $failed failed, $((SECONDS - ci_start)) s"
 [ "$failed" -eq 0 ]
