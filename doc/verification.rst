@@ -119,6 +119,85 @@ frame. This can only raise it, because clear words pass AES at one a cycle.
 Blocks that hold a frame's last word are left out, because that word waits for
 the status of its codewords.
 
+Resets
+------
+
+The interface gives what a reset of one domain alone does (*Interface*,
+*Resets*), and no port may accept a transfer while the logic behind it is in
+reset. The resets run (``+test=resets``) applies each of the three resets alone
+while PHY frames arrive at line rate, each after an odd number of APB accesses,
+so that a replayed or invented access would show. The order of events is given
+in the testbench's own document (*Top-level testbench*, *Runs*). The table names
+the check that covers each case, by the text of its error line in
+``tb/dstc_tb.sv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - reset
+     - alone in mid-traffic
+     - access in the first cycle after the release
+     - transfer refused in reset
+   * - ``presetn``
+     - In the first PHY frame in sync, just after a ``PLOAM_RELEASE`` write.
+       The next PLOAM must arrive whole ("PLOAM messages ... were not
+       delivered"), ``apb_ready`` and ``irq`` must stay low ("apb_ready while
+       presetn is low", "irq high while presetn is low") and ``irq`` must
+       return ("irq did not return after presetn").
+     - A read of ``IRQ_ENABLE`` must return the old value without
+       ``apb_slverr`` ("IRQ_ENABLE reads ... after presetn alone"). A
+       ``PORT_ID_INDEX`` write in the first cycle after a second ``presetn``,
+       during the table clear, must take effect ("PORT_ID_INDEX written after
+       presetn during the table clear").
+     - A write of ``IRQ_ENABLE`` held for nine cycles while ``presetn`` is low
+       must get no ``apb_ready`` and must not change the register (the two
+       checks before).
+   * - ``core_rst_n``
+     - After the last-fragment pair, just after a write of ``FRAME_CW``.
+       ``pkt_valid`` and ``bwm_valid`` must be low ("pkt_valid ..., bwm_valid
+       ... while core_rst_n is low"), frames may be lost only in the reset
+       window, and payload must return within a PHY frame after it ("no frame
+       delivered within a PHY frame after the core_rst_n window").
+     - A read of ``FRAME_CW`` must return 627 without ``apb_slverr`` ("FRAME_CW
+       reads ... in the first cycle after core reset"), and ``CONTROL``,
+       ``IRQ_ENABLE``, ``SYMBOLS_CORRECTED`` and ``PLOAM_STATUS`` their reset
+       values.
+     - A write and a read must end with ``apb_slverr`` ("APB write while
+       core_rst_n is low ended without apb_slverr"), and the write has no
+       effect (the read after the release). No frame whose PMA words all came
+       while ``core_rst_n`` was low may arrive ("frame ... arrived, although
+       all its PMA words came while core_rst_n was low").
+   * - ``rx_rst_n``
+     - For 48 ``pclk`` cycles (about 240 PMA words) after the core reset's
+       window. Payload must return within a PHY frame after the window ("no
+       frame delivered within a PHY frame after the rx_rst_n window").
+     - A read of ``FRAME_CW`` and one of ``IRQ_ENABLE`` must return the values
+       written before ("FRAME_CW reads ... after rx reset", "IRQ_ENABLE kept
+       through rx reset"). ``rx_data`` has no handshake, so the rx side's own
+       first words are judged by the return of sync in the column before.
+     - No frame whose PMA words all came while ``rx_rst_n`` was low may arrive
+       (the same check as for the core reset). The run fails if no frame lies
+       wholly within the reset, so the check cannot pass by having nothing to
+       judge.
+
+In the resets run on the frozen RTL (1113b93), four frames lie wholly within
+the rx reset and one within the core reset, and none of them arrives::
+
+   RESET core_rst_n: 1 frames held wholly in PMA words 2790 to 2984, 0 of them delivered
+   RESET rx_rst_n: 4 frames held wholly in PMA words 6597 to 6841, 0 of them delivered
+   RESET core_rst_n: first codeword delivered after the reset 30
+   RESET rx_rst_n: first codeword delivered after the reset 70
+
+The write in ``presetn`` and the frames held in the rx reset were added to the
+run for this table. Both checks were seen to fail on scratch copies of
+``rtl/dstc.sv`` under ``build/``. With the rx FIFO's ``rx_rst`` tied low, the
+four frames arrive and the run fails with "frame 123 arrived, although all its
+PMA words came while rx_rst_n was low". With the APB bridge's ``apb_rst`` tied
+low, the write in reset is answered and taken ("apb_ready while presetn is low",
+"IRQ_ENABLE reads 0000001f after presetn alone, expected the old value
+00000004").
+
 Project checks
 --------------
 
