@@ -78,3 +78,13 @@ otherwise. Each run has a record beside this file.
      - 1 routing violation; DRC deck 0 outside the stock classes
      - 74,711 cells, 10,494 um2, 58.4%
      - release1.rst
+   * - ci-lanes
+     - 63a0316 (.ci/run, clean clone)
+     - global placement and its checks, in 38.7 minutes of CI
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ci.rst

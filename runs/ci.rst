@@ -1,0 +1,87 @@
+Run ci-lanes: CI steps side by side
+====================================
+
+CI ran its steps one after another and took about 59 minutes, where the target
+is 20. The flow through global placement started only after the sources and
+benches had taken 12.5 minutes, and its checks and signoff's early run followed
+one another at the end.
+
+Fix
+---
+
+``scripts/ci.sh`` now runs two lanes side by side. The flow lane builds global
+placement at once, then runs ``make ci-place`` and the early check together.
+The early check runs as ``make ci-early-run``, which reads the placed database
+without the flow's content stamps, because two makes that rewrite the stamps at
+the same time could start the flow again. The source lane runs the model, the
+cases, the unit benches, the four-state simulation and ``make quick`` in order.
+Every step still runs, with the same commands, and a step whose input failed to
+build counts as failed. The flow keeps its 8 threads (``DSTC_THREADS``) and the
+source lane and the early check get ``CI_JOBS`` (6), so CI stays within the 15
+cores of its machine. The unit benches build with 4 threads of their own.
+
+Measurement
+-----------
+
+The run after the fix was ``.ci/run`` on a clean clone of commit 63a0316, with
+``build/`` linked to an empty folder and an empty ``HOME``, at
+``DSTC_THREADS=4 CI_JOBS=4`` to keep within the 10 threads that this run was
+given. Global placement used about 1.2 cores on average (1,787 s of CPU in
+1,483 s), so its 8 threads in CI change little. The run before is the last CI run
+with the old script, timed from its step logs. Both ran on a machine shared with
+other runs. ::
+
+   global_place   passed   2153 s
+   early          passed    166 s
+   place          passed    151 s
+   signoff_quick  passed    653 s
+   unit           passed    298 s
+   ci: 8 passed, 0 failed, 2319 s
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - step
+     - before (s)
+     - after (s)
+   * - model, cases, four-state simulation
+     - 27
+     - 26
+   * - unit benches
+     - 302
+     - 298
+   * - ``make quick`` (``-j 8`` before, ``-j 4`` after)
+     - 406
+     - 653
+   * - synthesis
+     - 467
+     - 373
+   * - floorplan
+     - 167
+     - 133
+   * - global placement (3_1 to 3_3)
+     - 1,897
+     - 1,613
+   * - placement checks (``ci-place``)
+     - 148
+     - 151
+   * - early check
+     - 124
+     - 166
+   * - whole CI, wall clock
+     - about 3,540
+     - 2,319
+
+CI now takes 38.7 minutes. The source lane ends after 16.3 minutes, and the
+rest is the flow lane: synthesis, floorplan and global placement take 35.9
+minutes, and the two checks after it 2.8.
+
+Open
+----
+
+The target of 20 minutes is not met. Global placement (``3_3_place_gp``), with
+its timing-driven and routability-driven iterations, alone takes 24.7 minutes,
+and CI must run the flow through it. Its settings belong to the flow and were not
+changed here. The decoder-rate runs at ``CHIEN_PAR`` 2 and 6 are to join the
+source lane as one more step, which has 22 minutes to spare beside the flow.
