@@ -251,6 +251,12 @@ seen to fail once on a bad input, made in a scratch copy under ``build/``.
    * - ``scripts/rs_gf_tables.py --check``
      - the GF tables in ``rtl/rs_gf_pkg.sv`` equal the generator's
      - the tables before they were regenerated
+   * - ``tb/mutants/prove.py``
+     - a surviving mutant changes no output from a start of zeros (92, 96 and
+       107 of the release-1 draw, *Mutant check*, *Proofs of the three
+       survivors in control logic*)
+     - the frame position one word late, the table index's lowest bit
+       inverted, ``s0_sof`` taken from the end-of-frame flag
 
 Coverage
 --------

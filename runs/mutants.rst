@@ -90,3 +90,98 @@ filter's reject during the table clear, and the two macro pins. The reject is
 still unreachable: ``FRAME_CW`` returns to 627 at a core reset, and even with a
 one-codeword frame written at once, sync and a whole decoded codeword take more
 than the 256 cycles of the clear.
+
+Proofs of the three survivors in control logic
+----------------------------------------------
+
+The draw of release-1 left the same three control mutants, numbered 92
+(``xgem_delineator.sv:239``), 96 (``regfile.sv:227``, now with the condition
+inverted, so that the table index is loaded in every cycle without a request)
+and 107 (``framer.sv:126``). The command's own proofs of them, on the whole
+design, ran out of time. We proved all three equivalent with
+``tb/mutants/prove.py``::
+
+   python3 tb/mutants/prove.py 107     (and 96, 92)
+
+The script writes the mutant into a copy of its file as the mutants check names
+it. Mutant 107 loads ``next_codeword`` with 64 where the hunt branch loads 0,
+which is bit 6 of that constant inverted. Mutant 96 loads ``table_index`` when
+``reg_request`` is low, and 92 loads ``s0_sof`` in every cycle. The script reads
+the original design and the copy with read_slang, as the check does, flattens
+each and cuts the macros out at their pins. A macro's outputs become inputs that
+both sides share, and its inputs are compared, the address and write enable
+while the chip enable is high and the write data while both are high, which is
+all that the macro models read. A miter then compares every output in every
+cycle, for any inputs, from a start of zeros as in the check.
+
+Mutant 107 is proved on the framer alone, so it holds wherever the framer is
+used. For 92 and 96 the whole of ``dstc`` was too large: the signal
+correspondence on its 20,407 registers had not finished after five minutes. The
+units that the mutant cannot reach are therefore cut out of ``dstc`` like the
+macros, with their outputs shared and their inputs compared. Both sides hold the
+same units, so equal inputs in every cycle give them equal outputs, and the cut
+loses nothing.
+
+- 96 keeps the APB bridge, the register file and the Port-ID filter. The
+  bridge's ``pclk`` side is cut at the registers that the core side samples (the
+  request level and the held access), and the core side's signals towards
+  ``pclk`` are compared, so every phase of ``pclk`` is covered while only
+  ``core_clk`` runs. The table index is also compared while a table request
+  waits.
+- 92 keeps the delineator, the filter, the BWmap queue and the mailbox, and
+  compares every named register of them. The registers that the mutant reaches
+  are compared only where they are read: ``s0_sof`` to ``s2_flags`` (the sof
+  bit) and the pipeline of the straddled HEC decoder while their stage is valid,
+  the sof bit, straddled header and unit counts of the head word while it is
+  valid, the beat's type and last flag while it is valid and its straddled
+  header when a straddled header beat reads it, and the flags of the allocation
+  and PLOAM words while they are valid. One fact of the original is proved with
+  them: the insertion state never holds its unused code 3.
+
+For 107 and 96, ABC merges the registers that are equal on both sides
+(``scorr``) and proves the rest with PDR. For 92 the comparisons inside the
+units make the property close under induction, and yosys-smtbmc (yices) proves
+it by induction of depth 2, where PDR on the 6,321 registers had not finished in
+ten minutes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 24 24
+
+   * - mutant
+     - scope
+     - registers, both sides
+     - result
+   * - 107
+     - ``framer``
+     - 1,264, 686 after merging
+     - equivalent, PDR in 1.5 s
+   * - 96
+     - bridge core side, register file, Port-ID filter
+     - 2,956, 702 after merging
+     - equivalent, PDR in 2.7 s
+   * - 92
+     - delineator, Port-ID filter, BWmap queue, mailbox
+     - 6,321
+     - equivalent, induction in 8.5 minutes
+
+The script's own lines, and the tools' last lines::
+
+   prove 107: equivalent          Property proved.  Time =     1.51 sec
+   prove 96: equivalent           Property proved.  Time =     2.73 sec
+   prove 92: equivalent           summary: successful proof by k-induction.
+   prove bad107: outputs differ in frame 13
+   prove bad96: outputs differ in frame 4
+   prove bad92: outputs differ in frame 2
+
+Each scope was seen to fail on a change that does show, made the same way
+(``bad107``, ``bad96`` and ``bad92`` in the script). With the frame position one
+word late the framer's outputs differ in frame 13. With the table index's lowest
+bit inverted, and with ``s0_sof`` taken from the end-of-frame flag, the compared
+registers differ in frames 4 and 2.
+
+The proofs rest on the macro models reading their pins only while enabled, and
+they start from zeros, as the check's own proofs do. The mutants check was not
+given these proofs, so it still lists the three as survivors. Its bars are met
+without them: 27 of 30 and 17 of 20 in the CI run of 63a0316, whose bench has
+the new checks of the resets run.
