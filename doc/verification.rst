@@ -122,11 +122,11 @@ the status of its codewords.
 Resets
 ------
 
-The interface gives what a reset of one domain alone does (*Interface*,
-*Resets*), and no port may accept a transfer while the logic behind it is in
-reset. The resets run (``+test=resets``) applies each of the three resets alone
-while PHY frames arrive at line rate, each after an odd number of APB accesses,
-so that a replayed or invented access would show. The order of events is given
+The interface gives what a reset of one domain alone does (*Sakhalin-DSTC
+interface*, *Resets*), and no port may accept a transfer while the logic behind
+it is in reset. The resets run (``+test=resets``) applies each of the three
+resets alone while PHY frames arrive at line rate, each after an odd number of
+APB accesses, so that a replayed or invented access would show. The order of events is given
 in the testbench's own document (*Top-level testbench*, *Runs*). The table names
 the check that covers each case, by the text of its error line in
 ``tb/dstc_tb.sv``.
@@ -181,8 +181,9 @@ the check that covers each case, by the text of its error line in
        wholly within the reset, so the check cannot pass by having nothing to
        judge.
 
-In the resets run on the frozen RTL (1113b93), four frames lie wholly within
-the rx reset and one within the core reset, and none of them arrives::
+In the resets run on the frozen RTL (1113b93) with the bench of 1e9d35b, four
+frames lie wholly within the rx reset and one within the core reset, and none of
+them arrives::
 
    RESET core_rst_n: 1 frames held wholly in PMA words 2790 to 2984, 0 of them delivered
    RESET rx_rst_n: 4 frames held wholly in PMA words 6597 to 6841, 0 of them delivered
