@@ -95,9 +95,8 @@ Proofs of the three survivors in control logic
 ----------------------------------------------
 
 The draw of release-1 left the same three control mutants, numbered 92
-(``xgem_delineator.sv:239``), 96 (``regfile.sv:227``, now with the condition
-inverted, so that the table index is loaded in every cycle without a request)
-and 107 (``framer.sv:126``). The command's own proofs of them, on the whole
+(``xgem_delineator.sv:239``), 96 (``regfile.sv:227``, drawn there as the
+condition inverted) and 107 (``framer.sv:126``). The command's own proofs of them, on the whole
 design, ran out of time. We proved all three equivalent with
 ``tb/mutants/prove.py``::
 
