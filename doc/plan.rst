@@ -367,13 +367,22 @@ Clock trees and routing
 -----------------------
 
 The ``core_clk`` tree is built from the north-middle pin with LVT BUFx4 to
-BUFx12 buffers and its wires estimated on M5. The SRAM clock pins are taken off
-the net before the tree is built and hung afterwards on the nearest register
-leaf that is not behind a clock gate, so that the macros are not clocked early
-on a tree of their own. After the tree, ``flow/cts_post.tcl`` moves port
-registers that arrive late one level up and gives early ones a buffer, because
+BUFx12 buffers, a BUFx12 root, and its wires estimated on M4 and M5, the layers
+it is routed on. The SRAM clock pins are taken off the net before the tree is
+built, and each then gets a copy of the nearest register leaf buffer that is
+not behind a clock gate, fed from the same net and driving the pin alone, so
+that the macros are clocked with the registers around them and not early on a
+tree of their own. The tree builder balances each gated branch in itself but
+places the 97 clock gates coarsely, so ``flow/cts_post.tcl`` then balances the
+gates against the free tree: an early gate gets BUFx4 buffers in front of its
+clock pin, and a late one is fed by a BUFx8 of its own from the net above its
+tree buffer, past any chain of delay buffers, and goes back if that brought it
+no nearer the mean. Port registers that arrive late get a copy of their leaf
+buffer a level up (12 registers a copy) and early ones a buffer, because
 sign-off allows them 5% of the period (47 ps at 941 ps) from the mean arrival
-on ASAP7; the step aims at 30 ps to leave room for routing. The constraints are
+on ASAP7; the step aims at 30 ps to leave room for routing. No clock net may
+drive more than 32 clock pins, and every net is checked and split behind BUFx8
+leaves where it would. The constraints are
 then read again with the tree built, and setup and hold are repaired at the
 slow and the fast corner together, before detailed placement. Just before
 that, ``flow/scan_reorder.tcl`` orders each scan chain along the built tree:
