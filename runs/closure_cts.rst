@@ -230,3 +230,55 @@ Open
 - No leaf move up was kept: all 52 were undone.
 - The figures are estimates from the flow. No detailed routing, extraction or
   sign-off was run on this tree.
+
+Clock slew at TT, traced (runs tree-slew-1 and tree-slew-2)
+-----------------------------------------------------------
+
+The global-route database of run 3 was read at TT (the kit's TT Liberty, the
+flow's SDC, wires estimated from placement with the clock on M5), and the slew
+at every clock pin was listed. 26 clock pins were over 60 ps, and the worst
+were clock-gate pins, not registers::
+
+   185.5 ps  u_regfile/_6675_/CLK       ICGx1, net delaynet_28_core_clk
+   181.0 ps  _4146_/CLK                 ICGx1, net delaynet_28_core_clk
+   136.2 ps  u_rs_decoder.u_chien_forney/_13443_/CLK
+
+``delaynet_28_core_clk`` is the net above one of the tree builder's delay
+chains. The gate-balancing step had moved 30 late gates onto it, and it spanned
+78.8 x 112.6 um behind one BUFx12. A moved gate now gets a BUFx8 of its own,
+placed at its clock pin and fed from the upper net, and the undo removes that
+buffer again.
+
+The tree stage was then rerun on the same placement (tree-slew-1). No gate pin
+was over 50 ps at TT, but eight registers of ``u_rs_decoder.u_kes`` were at 70
+to 72 ps. Their leaf ``clkbuf_leaf_4_core_clk_regs`` (BUFx8, 12 pins,
+16.8 x 1.6 um) also drove both clock pins of the codeword buffer macro, which
+the macro step had hung on the nearest leaf within 25 um. Every macro clock pin
+now gets its own copy of its nearest leaf. With both changes (tree-slew-2) the
+worst clock-pin slew at SS in the flow's stage report fell from 105.7 ps to
+37.2 ps, and the tree stage ended with:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at the tree stage, SS unless noted
+     - run 3
+     - tree-slew-2
+   * - core_clk min to max (ps)
+     - 333.8 to 407.8
+     - 344.4 to 411.0
+   * - port registers from the mean (ps)
+     - 19.3
+     - 12.5
+   * - worst clock-pin slew (ps)
+     - 105.7
+     - 37.2
+   * - hold buffers
+     - 3,972
+     - 3,884
+   * - setup / hold WNS (ps)
+     - 
+     - -0.2 / +27.5 (FF +14.1)
+
+Both runs read the placement of ``release-1`` and stopped after the tree
+stage. The closure run (``closure-1``) carries both changes.
