@@ -247,8 +247,22 @@ seen to fail once on a bad input, made in a scratch copy under ``build/``.
      - a SPEF path that does not exist; a SPEF naming only a foreign net; an
        extra clock on ``scan_en``
    * - ``scripts/write_views.tcl``, ``write_timing_views.tcl`` (``make views``)
-     - every hand-off view is written and not empty
-     - a missing SPEF; an expected view that nothing writes
+     - every hand-off view is written and not empty; the LEF has VDD and VSS
+       as pins on M8 and M9; each Liberty model has setup, hold and
+       clock-to-output arcs for every budgeted port against its clock
+     - a missing SPEF; an expected view that nothing writes; the floorplan
+       database (no supply pin); an extra input delay on ``test_mode`` (no arc)
+   * - ``scripts/write_top_sdc.tcl``
+     - the stand-alone SDC for the SoC top takes only commands it knows
+     - a ``set_input_transition`` in the mode's constraints
+   * - ``scripts/cell_audit.py`` through ``make audit``
+     - every netlist and database of a build and the views' netlist, with the
+       count of cells off the list
+     - a netlist copy with one ``INVxp33`` (one cell off the list)
+   * - ``scripts/ci.sh``, a miss listed in ``signoff/pending``
+     - a failing step counts as open only when its own name is listed
+     - a pending file whose only key (``chien-parx``) starts with the step's
+       name: the step counted as failed; a step whose name is not listed
    * - ``scripts/chien_par.py`` (``make chien-par``)
      - the top-level decoder-rate figures at other values of ``CHIEN_PAR``
        against the locked limits; fails on a missing figure or a failed run
