@@ -9,6 +9,7 @@ DSTC_ROOT := $(patsubst %/,%,$(dir $(DSTC_FLOW_DIR)))
 DSTC_WORK ?= $(DSTC_ROOT)/build/flow
 DSTC_STAMPS := $(DSTC_WORK)/stamps
 DSTC_RESULTS := $(DSTC_WORK)/results/asap7/dstc/base
+DSTC_ECO_RESULTS := $(DSTC_WORK)/results/asap7/dstc/eco
 DSTC_DONT_USE := $(DSTC_WORK)/dont_use.txt
 DSTC_PYTHON ?= python3
 
@@ -32,9 +33,10 @@ DSTC_PLACE_INPUTS = $(addprefix $(DSTC_FLOW_DIR)/, place.mk global_place_post.tc
 DSTC_CTS_INPUTS = $(addprefix $(DSTC_FLOW_DIR)/, cts.mk cts_pre.tcl cts_post.tcl scan_reorder.tcl stage_report.tcl)
 DSTC_ROUTE_INPUTS = $(addprefix $(DSTC_FLOW_DIR)/, route.mk grt_pre.tcl grt_post.tcl area_report.tcl)
 DSTC_FINAL_INPUTS = $(addprefix $(DSTC_FLOW_DIR)/, final.mk final_pre.tcl final_post.tcl area_report.tcl)
+DSTC_ECO_INPUTS = $(addprefix $(DSTC_FLOW_DIR)/, eco.tcl grt_pre.tcl stage_report.tcl)
 
 .PHONY: flow-dont-use flow-synth flow-floorplan flow-global-place flow-place \
-  flow-cts flow-global-route flow-route flow-final \
+  flow-cts flow-global-route flow-route flow-final flow-eco \
   flow-audit flow-floorplan-check flow-picture flow-routed-picture ci-place FORCE
 
 FORCE:
@@ -55,6 +57,7 @@ $(eval $(call content_stamp,place,$(DSTC_PLACE_INPUTS)))
 $(eval $(call content_stamp,cts,$(DSTC_CTS_INPUTS)))
 $(eval $(call content_stamp,route,$(DSTC_ROUTE_INPUTS)))
 $(eval $(call content_stamp,final,$(DSTC_FINAL_INPUTS)))
+$(eval $(call content_stamp,eco,$(DSTC_ECO_INPUTS)))
 
 # Approved cell list
 $(DSTC_DONT_USE): $(DSTC_STAMPS)/dont_use.hash
@@ -104,6 +107,24 @@ $(DSTC_STAMPS)/final.done: $(DSTC_STAMPS)/route.done $(DSTC_STAMPS)/final.hash
 	$(ORFS) NUM_CORES=$(DSTC_ROUTE_THREADS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	touch $@
 
+# Last timing misses, repaired on the routed database
+# The ECO reads the final database and its extraction as 6_0_routed.*, and
+# writes 6_1_fill.odb of its own variant, from which the flow's final report
+# and GDS steps make that variant's 6_final.*. The scan chains go with it.
+DSTC_ECO_HOLD_MARGIN ?= 10
+$(DSTC_STAMPS)/eco.done: $(DSTC_STAMPS)/final.done $(DSTC_STAMPS)/eco.hash
+	rm -rf $(DSTC_ECO_RESULTS) $(DSTC_WORK)/logs/asap7/dstc/eco $(DSTC_WORK)/reports/asap7/dstc/eco $(DSTC_WORK)/objects/asap7/dstc/eco
+	mkdir -p $(DSTC_ECO_RESULTS)
+	cp $(DSTC_RESULTS)/6_final.odb $(DSTC_ECO_RESULTS)/6_0_routed.odb
+	cp $(DSTC_RESULTS)/6_final.spef $(DSTC_ECO_RESULTS)/6_0_routed.spef
+	cp $(DSTC_RESULTS)/scan_chains.tsv $(DSTC_RESULTS)/scan_chains_cts.tsv $(DSTC_RESULTS)/scan_excluded.tsv $(DSTC_ECO_RESULTS)/
+	$(ORFS) FLOW_VARIANT=eco NUM_CORES=$(DSTC_ROUTE_THREADS) DSTC_ECO_HOLD_MARGIN=$(DSTC_ECO_HOLD_MARGIN) \
+	  run RUN_SCRIPT=$(DSTC_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	test -s $(DSTC_ECO_RESULTS)/6_1_fill.odb
+	cp $(DSTC_ECO_RESULTS)/6_1_fill.sdc $(DSTC_ECO_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=eco NUM_CORES=$(DSTC_ROUTE_THREADS) do-6_report do-gds
+	touch $@
+
 flow-synth: $(DSTC_STAMPS)/synth.done
 flow-floorplan: $(DSTC_STAMPS)/floorplan.done
 flow-global-place: $(DSTC_STAMPS)/global_place.done
@@ -112,6 +133,7 @@ flow-cts: $(DSTC_STAMPS)/cts.done
 flow-global-route: $(DSTC_STAMPS)/global_route.done
 flow-route: $(DSTC_STAMPS)/route.done
 flow-final: $(DSTC_STAMPS)/final.done
+flow-eco: $(DSTC_STAMPS)/eco.done
 
 # Checks
 # The cell audit reads every netlist and database the flow has written so far.
@@ -155,6 +177,6 @@ flow-picture: $(DSTC_STAMPS)/place.done
 	$(ORFS) run RUN_SCRIPT=$(DSTC_ROOT)/scripts/layout_picture.tcl RUN_LOG_NAME_STEM=layout_picture \
 	  DSTC_CHECKED_ODB=$(DSTC_RESULTS)/3_place.odb DSTC_PICTURE=$(DSTC_WORK)/dstc_placed.png
 
-flow-routed-picture: $(DSTC_STAMPS)/final.done
+flow-routed-picture: $(DSTC_STAMPS)/eco.done
 	$(ORFS) run RUN_SCRIPT=$(DSTC_ROOT)/scripts/layout_picture.tcl RUN_LOG_NAME_STEM=layout_picture_routed \
-	  DSTC_CHECKED_ODB=$(DSTC_RESULTS)/6_final.odb DSTC_PICTURE=$(DSTC_WORK)/dstc_routed.png
+	  DSTC_CHECKED_ODB=$(DSTC_ECO_RESULTS)/6_final.odb DSTC_PICTURE=$(DSTC_WORK)/dstc_routed.png

@@ -4,7 +4,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff/own
 JOBS=${JOBS:-8}
-RESULTS=${DSTC_RESULTS:-build/flow/results/asap7/dstc/base}
+RESULTS=${DSTC_RESULTS:-build/flow/results/asap7/dstc/eco}
 
 # Own checks listed in signoff/pending (a key without a colon) count as open
 pending_keys=()
@@ -73,7 +73,7 @@ finish_step() {
 }
 
 # The level to GDS
-step flow make flow-final
+step flow make flow-eco
 
 # The sign-off command: SIGNOFF PASS, or OPEN with every miss in signoff/pending
 # SIGNOFF_RECORD=1 writes the figures to runs/signoff.csv, for a run that moved them

@@ -1,0 +1,87 @@
+# Last timing misses of the routed database, repaired and routed incrementally
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_0_routed.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] stage_report.tcl]
+
+# Extracted parasitics at each corner
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_0_routed.spef
+}
+
+# Constraints against the routed tree
+# The port budgets count from the mean clock arrival, which the SDC finds
+# again on the extracted clock nets. The SDC that the tree step wrote names
+# the register that was nearest the mean before routing.
+set ::clock_tree_built 1
+read_sdc $::env(DSTC_FLOW_SDC)
+set_propagated_clock [all_clocks]
+report_stage_timing 6_0_routed
+
+# Global routes of the routed nets, so that new and changed nets get guides
+# The router keeps the wires it finds and routes only nets without one.
+set block [ord::get_db_block]
+remove_fillers
+source [file join [file dirname [info script]] grt_pre.tcl]
+global_route -congestion_iterations 30
+global_route -start_incremental
+
+# Repair on the extracted figures
+# Unchanged cells are locked, so that legalization moves only new and resized
+# cells and the routed wires around them stay valid.
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [[$inst getMaster] getName]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $::env(DSTC_ECO_HOLD_MARGIN)
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+    $inst setPlacementStatus PLACED
+  }
+}
+puts "ECO: [llength $changed] cells added or resized"
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Wires of every net that touches a changed cell are routed again
+set rerouted 0
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+}
+puts "ECO: wires of $rerouted nets removed"
+global_route -end_incremental
+global_connect
+
+detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+report_stage_timing 6_0_eco
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
