@@ -7,6 +7,8 @@ read_db $::env(RESULTS_DIR)/6_0_routed.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 source [file join [file dirname [info script]] stage_report.tcl]
 
+set block [ord::get_db_block]
+
 # Extracted parasitics at each corner
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_0_routed.spef
@@ -23,7 +25,6 @@ report_stage_timing 6_0_routed
 
 # Global routes of the routed nets, so that new and changed nets get guides
 # The router keeps the wires it finds and routes only nets without one.
-set block [ord::get_db_block]
 remove_fillers
 source [file join [file dirname [info script]] grt_pre.tcl]
 global_route -congestion_iterations 30
@@ -58,6 +59,7 @@ foreach inst [$block getInsts] {
 }
 
 # Wires of every net that touches a changed cell are routed again
+# Nets that repair rebuilt have lost their wires already.
 set rerouted 0
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
@@ -72,12 +74,11 @@ foreach inst $changed {
     }
   }
 }
-puts "ECO: wires of $rerouted nets removed"
+puts "ECO: wires of $rerouted more nets removed"
 global_route -end_incremental
 global_connect
 
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

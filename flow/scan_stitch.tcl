@@ -75,13 +75,16 @@ proc scan_port_net {block name} {
     set net [odb::dbNet_create $block $name]
     $bterm connect $net
   }
+  # Names made here carry no brackets: the SPEF readers take an escaped
+  # bracket for a bus bit, and a net so named loses its parasitics.
+  set base [string map {[ _ ] {}} $name]
   set loads [$net getITerms]
   if {[llength $loads] == 1} {
     set inst [[lindex $loads 0] getInst]
     if {[string match BUF* [[$inst getMaster] getName]]} {
       set output [lindex [scan_signal_pins $inst OUTPUT] 0]
       if {[$output getNet] eq "NULL"} {
-        $output connect [odb::dbNet_create $block "${name}_buffered"]
+        $output connect [odb::dbNet_create $block "${base}_buffered"]
       }
       return [$output getNet]
     }
@@ -89,10 +92,10 @@ proc scan_port_net {block name} {
 
   # A port that the RTL leaves unread gets no buffer from placement, so
   # the chain would start on the port net itself. It gets its own here.
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "${name}_port_buffer"]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "${base}_port_buffer"]
   $buffer setLocation {*}[scan_port_place $block $name]
   $buffer setPlacementStatus PLACED
-  set buffered [odb::dbNet_create $block "${name}_buffered"]
+  set buffered [odb::dbNet_create $block "${base}_buffered"]
   foreach load $loads {
     $load disconnect
     $load connect $buffered
