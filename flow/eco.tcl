@@ -74,7 +74,42 @@ foreach inst $changed {
     }
   }
 }
-puts "ECO: wires of $rerouted more nets removed"
+
+# Nets of pins that the router found no access to in an earlier try
+# flow/eco_run.sh lists them from that try's DRT-1231 lines.
+set listed 0
+if {[info exists ::env(DSTC_ECO_PINS)] && [file exists $::env(DSTC_ECO_PINS)]} {
+  set stream [open $::env(DSTC_ECO_PINS)]
+  set names [split [string trim [read $stream]] "\n"]
+  close $stream
+  foreach pin $names {
+    if {$pin eq ""} {
+      continue
+    }
+    set cut [string last / $pin]
+    set owner [string range $pin 0 [expr {$cut - 1}]]
+    set term [string range $pin [expr {$cut + 1}] end]
+    if {$owner eq "PIN"} {
+      set bterm [$block findBTerm $term]
+      set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+    } else {
+      set inst [$block findInst $owner]
+      if {$inst eq "NULL"} {
+        error "ECO: listed pin $pin has no instance"
+      }
+      set net [[$inst findITerm $term] getNet]
+    }
+    if {$net eq "NULL"} {
+      error "ECO: listed pin $pin has no net"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr listed
+    }
+  }
+}
+puts "ECO: wires of $rerouted more nets removed, and of $listed nets of listed pins"
 global_route -end_incremental
 global_connect
 

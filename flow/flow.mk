@@ -33,7 +33,7 @@ DSTC_PLACE_INPUTS = $(addprefix $(DSTC_FLOW_DIR)/, place.mk global_place_post.tc
 DSTC_CTS_INPUTS = $(addprefix $(DSTC_FLOW_DIR)/, cts.mk cts_pre.tcl cts_post.tcl scan_reorder.tcl stage_report.tcl)
 DSTC_ROUTE_INPUTS = $(addprefix $(DSTC_FLOW_DIR)/, route.mk grt_pre.tcl grt_post.tcl area_report.tcl)
 DSTC_FINAL_INPUTS = $(addprefix $(DSTC_FLOW_DIR)/, final.mk final_pre.tcl final_post.tcl area_report.tcl)
-DSTC_ECO_INPUTS = $(addprefix $(DSTC_FLOW_DIR)/, eco.tcl grt_pre.tcl stage_report.tcl)
+DSTC_ECO_INPUTS = $(addprefix $(DSTC_FLOW_DIR)/, eco.tcl eco_run.sh grt_pre.tcl stage_report.tcl)
 
 .PHONY: flow-dont-use flow-synth flow-floorplan flow-global-place flow-place \
   flow-cts flow-global-route flow-route flow-final flow-eco \
@@ -118,8 +118,9 @@ $(DSTC_STAMPS)/eco.done: $(DSTC_STAMPS)/final.done $(DSTC_STAMPS)/eco.hash
 	cp $(DSTC_RESULTS)/6_final.odb $(DSTC_ECO_RESULTS)/6_0_routed.odb
 	cp $(DSTC_RESULTS)/6_final.spef $(DSTC_ECO_RESULTS)/6_0_routed.spef
 	cp $(DSTC_RESULTS)/scan_chains.tsv $(DSTC_RESULTS)/scan_chains_cts.tsv $(DSTC_RESULTS)/scan_excluded.tsv $(DSTC_ECO_RESULTS)/
-	$(ORFS) FLOW_VARIANT=eco NUM_CORES=$(DSTC_ROUTE_THREADS) DSTC_ECO_HOLD_MARGIN=$(DSTC_ECO_HOLD_MARGIN) \
-	  run RUN_SCRIPT=$(DSTC_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(DSTC_FLOW_DIR)/eco_run.sh $(DSTC_ECO_RESULTS)/eco_pins.txt $(DSTC_WORK)/logs/asap7/dstc/eco/6_0_eco.log \
+	  $(ORFS) FLOW_VARIANT=eco NUM_CORES=$(DSTC_ROUTE_THREADS) DSTC_ECO_HOLD_MARGIN=$(DSTC_ECO_HOLD_MARGIN) \
+	  DSTC_ECO_PINS=$(DSTC_ECO_RESULTS)/eco_pins.txt run RUN_SCRIPT=$(DSTC_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	test -s $(DSTC_ECO_RESULTS)/6_1_fill.odb
 	cp $(DSTC_ECO_RESULTS)/6_1_fill.sdc $(DSTC_ECO_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=eco NUM_CORES=$(DSTC_ROUTE_THREADS) do-6_report do-gds
