@@ -88,3 +88,33 @@ otherwise. Each run has a record beside this file.
      - 
      - 
      - ci.rst
+   * - rtl-check
+     - e526ac4 (synthesis of the frozen RTL)
+     - synthesis, sign-off's rtl check on its database
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - rtl_check.rst
+   * - closure-cts
+     - 3d54167 (placement of release-1)
+     - global route
+     - -1.8 at the tree, met at global route
+     - 
+     - +14.7 (FF, tree)
+     - 0
+     - not routed
+     - 
+     - closure_cts.rst
+   * - closure-1
+     - 45c52a6, tree and later stages b05bb7e (make signoff, clean clone)
+     - GDS and whole sign-off (SIGNOFF FAIL: parasitics, slack, stale pending rows)
+     - -3.7 (flow, final)
+     - 
+     - -31.5 (SS, scan_in[0], parasitics lost); -22.4 (FF)
+     - 0
+     - 0
+     - 75,226 cells, 59.6% at global route
+     - closure1.rst
