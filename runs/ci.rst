@@ -85,3 +85,32 @@ its timing-driven and routability-driven iterations, alone takes 24.7 minutes,
 and CI must run the flow through it. Its settings belong to the flow and were not
 changed here. The decoder-rate runs at ``CHIEN_PAR`` 2 and 6 are to join the
 source lane as one more step, which has 22 minutes to spare beside the flow.
+
+Run ci-2: CI at its own thread counts
+-------------------------------------
+
+``.ci/run`` on a clean clone of f0dc08f, with ``build/`` linked to an empty
+folder, an empty ``HOME`` and the default thread counts (``DSTC_THREADS`` 8,
+``CI_JOBS`` 6), on a machine where the whole closure run ``closure-2`` was in
+synthesis and placement beside it (about 2 cores). It now includes the
+decoder-rate runs at ``CHIEN_PAR`` 2 and 6. From its log::
+
+   cases          passed      9 s
+   chien-par      open       52 s
+   early          passed    103 s
+   four_state     passed      5 s
+   global_place   passed   1588 s
+   model          passed      1 s
+   place          passed    118 s
+   signoff_quick  passed    366 s
+   unit           passed    200 s
+   ci: 8 passed, 1 open (signoff/pending), 0 failed, 1706 s
+
+   real	28m26.405s
+
+CI took 28.4 minutes, against 38.7 in ``ci-lanes``, which ran at 4 threads a
+lane. The flow lane (synthesis, floorplan and global placement, 26.5 minutes,
+then its checks) is the whole of it; the source lane ended after 10.6 minutes.
+``chien-par`` is open because the run at ``CHIEN_PAR`` 2 misses its figures and
+is listed in ``signoff/pending``. The 20-minute target stays open, for the
+cause given above.
