@@ -118,3 +118,13 @@ otherwise. Each run has a record beside this file.
      - 0
      - 75,226 cells, 59.6% at global route
      - closure1.rst
+   * - ci-2
+     - f0dc08f (.ci/run, clean clone)
+     - global placement and its checks, in 28.4 minutes of CI
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ci.rst

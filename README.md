@@ -75,8 +75,8 @@ top-level decoder-rate run at `CHIEN_PAR` 2 and 6 (`make chien-par`). The flow
 lane builds the flow through global placement and then runs its checks
 (`make ci-place`) beside `signoff run --early` on the placed database. A step
 that fails and is listed under its own name in `signoff/pending` is reported as
-open and does not fail CI; every other failure does. CI takes about 39 minutes
-on a clean clone (`runs/ci.rst`), against a target of 20.
+open and does not fail CI; every other failure does. CI takes 28.4 minutes
+on a clean clone (run `ci-2`, `runs/ci.rst`), against a target of 20.
 
 `make signoff` rebuilds the level to GDS and runs the whole sign-off: the
 `signoff` command in both modes at every corner, then the project's own checks
