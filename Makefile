@@ -64,14 +64,20 @@ signoff:
 dstc_openroad = $(ORFS) NUM_CORES=4 LOG_DIR=$(1) RESULTS_DIR=$(1) REPORTS_DIR=$(1) OBJECTS_DIR=$(1) run
 
 # Clock insertion delay and skew by clock and corner, one corner a session
-DSTC_CLOCK_ODB ?= $(DSTC_ECO_RESULTS)/6_final.odb
-DSTC_CLOCK_SDC ?= $(DSTC_ECO_RESULTS)/6_final.sdc
-DSTC_CLOCK_SPEF_SLOW ?= $(DSTC_ECO_RESULTS)/6_final.spef
-DSTC_CLOCK_SPEF_FAST ?= $(DSTC_ECO_RESULTS)/6_final.spef
+# The signed-off database: the ECO's output (eco), or the flow's final stage
+# (base) where no ECO was run
+DSTC_SIGNOFF_VARIANT ?= eco
+DSTC_SIGNED_RESULTS = $(DSTC_WORK)/results/asap7/dstc/$(DSTC_SIGNOFF_VARIANT)
+DSTC_SIGNED_STAGE = $(if $(filter eco,$(DSTC_SIGNOFF_VARIANT)),flow-eco,flow-final)
+
+DSTC_CLOCK_ODB ?= $(DSTC_SIGNED_RESULTS)/6_final.odb
+DSTC_CLOCK_SDC ?= $(DSTC_SIGNED_RESULTS)/6_final.sdc
+DSTC_CLOCK_SPEF_SLOW ?= $(DSTC_SIGNED_RESULTS)/6_final.spef
+DSTC_CLOCK_SPEF_FAST ?= $(DSTC_SIGNED_RESULTS)/6_final.spef
 DSTC_CLOCK_REPORT ?= $(DSTC_ROOT)/build/clockrep
 
 .PHONY: clock-report views
-clock-report: $(if $(filter $(DSTC_ECO_RESULTS)/6_final.odb,$(DSTC_CLOCK_ODB)),flow-eco)
+clock-report: $(if $(filter $(DSTC_SIGNED_RESULTS)/6_final.odb,$(DSTC_CLOCK_ODB)),$(DSTC_SIGNED_STAGE))
 	$(call dstc_openroad,$(DSTC_CLOCK_REPORT)) RUN_SCRIPT=$(DSTC_ROOT)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_slow \
 	  DSTC_CLOCK_CORNER=slow DSTC_CLOCK_ODB=$(DSTC_CLOCK_ODB) DSTC_CLOCK_SDC=$(DSTC_CLOCK_SDC) \
 	  DSTC_CLOCK_SPEF=$(DSTC_CLOCK_SPEF_SLOW) DSTC_CLOCK_OUTPUT=$(DSTC_CLOCK_REPORT)
@@ -84,16 +90,16 @@ clock-report: $(if $(filter $(DSTC_ECO_RESULTS)/6_final.odb,$(DSTC_CLOCK_ODB)),f
 # Hand-off views: GDS, abstract LEF, netlist, stand-alone SDC by mode, and Liberty and SPEF for each corner
 # Each corner's timing view is written in a session of its own. Pointed at
 # another build's database, the target writes views without running the flow.
-DSTC_VIEWS_ODB ?= $(DSTC_ECO_RESULTS)/6_final.odb
-DSTC_VIEWS_SPEF ?= $(DSTC_ECO_RESULTS)/6_final.spef
+DSTC_VIEWS_ODB ?= $(DSTC_SIGNED_RESULTS)/6_final.odb
+DSTC_VIEWS_SPEF ?= $(DSTC_SIGNED_RESULTS)/6_final.spef
 DSTC_VIEWS_SPEF_SLOW ?= $(DSTC_VIEWS_SPEF)
 DSTC_VIEWS_SPEF_FAST ?= $(DSTC_VIEWS_SPEF)
-DSTC_VIEWS_GDS ?= $(DSTC_ECO_RESULTS)/6_final.gds
+DSTC_VIEWS_GDS ?= $(DSTC_SIGNED_RESULTS)/6_final.gds
 DSTC_VIEWS ?= $(DSTC_ROOT)/build/views
 DSTC_VIEWS_THREADS ?= 2
 DSTC_VIEW_FILES = dstc.gds dstc.lef dstc.v dstc.sdc dstc_shift.sdc dstc_slow.lib dstc_fast.lib dstc_slow.spef dstc_fast.spef
 
-views: $(DSTC_DONT_USE) $(if $(filter $(DSTC_ECO_RESULTS)/6_final.odb,$(DSTC_VIEWS_ODB)),flow-eco)
+views: $(DSTC_DONT_USE) $(if $(filter $(DSTC_SIGNED_RESULTS)/6_final.odb,$(DSTC_VIEWS_ODB)),$(DSTC_SIGNED_STAGE))
 	rm -f $(addprefix $(DSTC_VIEWS)/,$(DSTC_VIEW_FILES))
 	mkdir -p $(DSTC_VIEWS)
 	cp $(DSTC_VIEWS_GDS) $(DSTC_VIEWS)/dstc.gds

@@ -178,6 +178,7 @@ flow-picture: $(DSTC_STAMPS)/place.done
 	$(ORFS) run RUN_SCRIPT=$(DSTC_ROOT)/scripts/layout_picture.tcl RUN_LOG_NAME_STEM=layout_picture \
 	  DSTC_CHECKED_ODB=$(DSTC_RESULTS)/3_place.odb DSTC_PICTURE=$(DSTC_WORK)/dstc_placed.png
 
-flow-routed-picture: $(DSTC_STAMPS)/eco.done
+DSTC_PICTURE_VARIANT ?= eco
+flow-routed-picture: $(DSTC_STAMPS)/$(if $(filter eco,$(DSTC_PICTURE_VARIANT)),eco,final).done
 	$(ORFS) run RUN_SCRIPT=$(DSTC_ROOT)/scripts/layout_picture.tcl RUN_LOG_NAME_STEM=layout_picture_routed \
-	  DSTC_CHECKED_ODB=$(DSTC_ECO_RESULTS)/6_final.odb DSTC_PICTURE=$(DSTC_WORK)/dstc_routed.png
+	  DSTC_CHECKED_ODB=$(DSTC_WORK)/results/asap7/dstc/$(DSTC_PICTURE_VARIANT)/6_final.odb DSTC_PICTURE=$(DSTC_WORK)/dstc_routed.png

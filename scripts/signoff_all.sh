@@ -4,7 +4,16 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff/own
 JOBS=${JOBS:-8}
-RESULTS=${DSTC_RESULTS:-build/flow/results/asap7/dstc/eco}
+# The signed-off database: the ECO's output (eco, the default), or the flow's
+# final stage (base) where no ECO was run
+VARIANT=${DSTC_SIGNOFF_VARIANT:-eco}
+case "$VARIANT" in
+  eco) FLOW_TARGET=flow-eco ;;
+  base) FLOW_TARGET=flow-final ;;
+  *) echo "make signoff: DSTC_SIGNOFF_VARIANT is eco or base, not $VARIANT"; exit 1 ;;
+esac
+RESULTS=build/flow/results/asap7/dstc/$VARIANT
+export DSTC_SIGNOFF_VARIANT=$VARIANT DSTC_PICTURE_VARIANT=$VARIANT
 
 # Own checks listed in signoff/pending (a key without a colon) count as open
 pending_keys=()
@@ -73,7 +82,7 @@ finish_step() {
 }
 
 # The level to GDS
-step flow make flow-eco
+step flow make "$FLOW_TARGET"
 
 # The sign-off command: SIGNOFF PASS, or OPEN with every miss in signoff/pending
 # SIGNOFF_RECORD=1 writes the figures to runs/signoff.csv, for a run that moved them
@@ -83,7 +92,7 @@ record=()
 # committed ones. The command then runs beside the own checks, which take few
 # threads.
 step views make views
-start_step signoff signoff run signoff/dstc.toml -j "$JOBS" "${record[@]}" --out build/signoff/full
+start_step signoff signoff run signoff/dstc.toml -D variant="$VARIANT" -j "$JOBS" "${record[@]}" --out build/signoff/full
 
 # Own checks on the final database and netlists
 step scan_shift python3 scripts/scan_shift_sim.py "$RESULTS/6_final.odb" \
