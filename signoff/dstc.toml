@@ -2,10 +2,15 @@ include = "signoff/dstc.limits.toml"
 design = "design.json"
 patience = 4
 
+# The signed-off database: the ECO's output, or with -D variant=base the flow's
+# final stage
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/results/asap7/dstc/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/dstc/eco/6_final.odb"
-gds = "build/flow/results/asap7/dstc/eco/6_final.gds"
+odb = "build/flow/results/asap7/dstc/$variant/6_final.odb"
+gds = "build/flow/results/asap7/dstc/$variant/6_final.gds"
 
 # Kit SRAMs with the project's own models
 [[macro]]
