@@ -117,3 +117,17 @@ scheme = "qualified"
 from = ["u_apb_bridge.held_read_data"]
 to = ["u_apb_bridge.apb_rdata"]
 reason = "read data held stable on core_clk while the synchronised acknowledge is high"
+
+# Hand-off views, committed from run closure-2 and compared with the ones
+# that make views has just built
+[[rebuilt]]
+committed = "views/dstc.lef"
+built = "build/views/dstc.lef"
+
+[[rebuilt]]
+committed = "views/dstc_slow.lib"
+built = "build/views/dstc_slow.lib"
+
+[[rebuilt]]
+committed = "views/dstc_fast.lib"
+built = "build/views/dstc_fast.lib"
