@@ -23,100 +23,137 @@ read_sdc $::env(DSTC_FLOW_SDC)
 set_propagated_clock [all_clocks]
 report_stage_timing 6_0_routed
 
-# Global routes of the routed nets, so that new and changed nets get guides
-# The router keeps the wires it finds and routes only nets without one.
-remove_fillers
-source [file join [file dirname [info script]] grt_pre.tcl]
-global_route -congestion_iterations 30
-global_route -start_incremental
+# Worst slack over the corners, in ps
+proc eco_worst_slack {kind} {
+  set worst 1e30
+  foreach corner $::env(CORNERS) {
+    set slack [expr {1e12 * [sta::worst_slack_scene $corner $kind]}]
+    if {$slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
 
-# Repair on the extracted figures
-# Unchanged cells are locked, so that legalization moves only new and resized
-# cells and the routed wires around them stay valid.
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [[$inst getMaster] getName]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
+# Without new wires first
+# Where hold needs no repair, setup is repaired by swapping cells for others
+# of the same footprint (a threshold-voltage flavour of the same cell, whose
+# pins lie where the old one's did). No wire changes, so the routed database
+# stays routed and only its GDS and extraction are made again.
+set eco_routed 1
+if {[eco_worst_slack min] >= $::env(DSTC_ECO_HOLD_MARGIN)} {
+  set cells_before [llength [$block getInsts]]
+  repair_timing -setup -setup_margin 0 -match_cell_footprint -skip_buffering -skip_gate_cloning \
+    -skip_pin_swap -skip_buffer_removal
+  set setup_after [eco_worst_slack max]
+  set hold_after [eco_worst_slack min]
+  puts [format "ECO: swaps of the same footprint: setup %.1f ps, hold %.1f ps" $setup_after $hold_after]
+  if {[llength [$block getInsts]] != $cells_before} {
+    error "ECO: a repair without new wires added cells"
   }
-}
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $::env(DSTC_ECO_HOLD_MARGIN)
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-    $inst setPlacementStatus PLACED
-  }
-}
-puts "ECO: [llength $changed] cells added or resized"
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus PLACED
+  if {$setup_after >= 0 && $hold_after >= $::env(DSTC_ECO_HOLD_MARGIN)} {
+    set eco_routed 0
   }
 }
 
-# Wires of every net that touches a changed cell are routed again
-# Nets that repair rebuilt have lost their wires already.
-set rerouted 0
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr rerouted
+if {!$eco_routed} {
+  puts "ECO: no wire changed, no routing"
+} else {
+  # Global routes of the routed nets, so that new and changed nets get guides
+  # The router keeps the wires it finds and routes only nets without one.
+  remove_fillers
+  source [file join [file dirname [info script]] grt_pre.tcl]
+  global_route -congestion_iterations 30
+  global_route -start_incremental
+
+  # Repair on the extracted figures
+  # Unchanged cells are locked, so that legalization moves only new and resized
+  # cells and the routed wires around them stay valid.
+  set cells_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [[$inst getMaster] getName]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
     }
   }
-}
-
-# Nets of pins that the router found no access to in an earlier try
-# flow/eco_run.sh lists them from that try's DRT-1231 lines.
-set listed 0
-if {[info exists ::env(DSTC_ECO_PINS)] && [file exists $::env(DSTC_ECO_PINS)]} {
-  set stream [open $::env(DSTC_ECO_PINS)]
-  set names [split [string trim [read $stream]] "\n"]
-  close $stream
-  foreach pin $names {
-    if {$pin eq ""} {
-      continue
+  repair_timing -setup -setup_margin 0
+  repair_timing -hold -hold_margin $::env(DSTC_ECO_HOLD_MARGIN)
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+      $inst setPlacementStatus PLACED
     }
-    set cut [string last / $pin]
-    set owner [string range $pin 0 [expr {$cut - 1}]]
-    set term [string range $pin [expr {$cut + 1}] end]
-    if {$owner eq "PIN"} {
-      set bterm [$block findBTerm $term]
-      set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
-    } else {
-      set inst [$block findInst $owner]
-      if {$inst eq "NULL"} {
-        error "ECO: listed pin $pin has no instance"
+  }
+  puts "ECO: [llength $changed] cells added or resized"
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+
+  # Wires of every net that touches a changed cell are routed again
+  # Nets that repair rebuilt have lost their wires already.
+  set rerouted 0
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
       }
-      set net [[$inst findITerm $term] getNet]
-    }
-    if {$net eq "NULL"} {
-      error "ECO: listed pin $pin has no net"
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr listed
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+      }
     }
   }
-}
-puts "ECO: wires of $rerouted more nets removed, and of $listed nets of listed pins"
-global_route -end_incremental
-global_connect
 
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
+  # Nets of pins that the router found no access to in an earlier try
+  # flow/eco_run.sh lists them from that try's DRT-1231 lines.
+  set listed 0
+  if {[info exists ::env(DSTC_ECO_PINS)] && [file exists $::env(DSTC_ECO_PINS)]} {
+    set stream [open $::env(DSTC_ECO_PINS)]
+    set names [split [string trim [read $stream]] "\n"]
+    close $stream
+    foreach pin $names {
+      if {$pin eq ""} {
+        continue
+      }
+      set cut [string last / $pin]
+      set owner [string range $pin 0 [expr {$cut - 1}]]
+      set term [string range $pin [expr {$cut + 1}] end]
+      if {$owner eq "PIN"} {
+        set bterm [$block findBTerm $term]
+        set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+      } else {
+        set inst [$block findInst $owner]
+        if {$inst eq "NULL"} {
+          error "ECO: listed pin $pin has no instance"
+        }
+        set net [[$inst findITerm $term] getNet]
+      }
+      if {$net eq "NULL"} {
+        error "ECO: listed pin $pin has no net"
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr listed
+      }
+    }
+  }
+  puts "ECO: wires of $rerouted more nets removed, and of $listed nets of listed pins"
+  global_route -end_incremental
+  global_connect
+
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+}
 
 report_stage_timing 6_0_eco
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

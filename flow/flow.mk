@@ -111,7 +111,10 @@ $(DSTC_STAMPS)/final.done: $(DSTC_STAMPS)/route.done $(DSTC_STAMPS)/final.hash
 # The ECO reads the final database and its extraction as 6_0_routed.*, and
 # writes 6_1_fill.odb of its own variant, from which the flow's final report
 # and GDS steps make that variant's 6_final.*. The scan chains go with it.
-DSTC_ECO_HOLD_MARGIN ?= 10
+# The ECO repairs hold misses only: the room that sign-off keeps comes from
+# the flow's HOLD_SLACK_MARGIN before routing. At 10 ps it put 52 buffers on
+# closure-2's database, whose routing did not end (runs/closure2.rst).
+DSTC_ECO_HOLD_MARGIN ?= 0
 $(DSTC_STAMPS)/eco.done: $(DSTC_STAMPS)/final.done $(DSTC_STAMPS)/eco.hash
 	rm -rf $(DSTC_ECO_RESULTS) $(DSTC_WORK)/logs/asap7/dstc/eco $(DSTC_WORK)/reports/asap7/dstc/eco $(DSTC_WORK)/objects/asap7/dstc/eco
 	mkdir -p $(DSTC_ECO_RESULTS)
