@@ -41,6 +41,12 @@ proc eco_worst_slack {kind} {
 # pins lie where the old one's did). No wire changes, so the routed database
 # stays routed and only its GDS and extraction are made again.
 set eco_routed 1
+# The global router's view of the nets is built first: the resizer reports
+# each swapped cell's nets to it, and without it openroad stops on a
+# segmentation fault in grt::GlobalRouter::addDirtyNet. Its routes change no
+# wire of the database.
+source [file join [file dirname [info script]] grt_pre.tcl]
+global_route -congestion_iterations 30
 if {[eco_worst_slack min] >= $::env(DSTC_ECO_HOLD_MARGIN)} {
   set cells_before [llength [$block getInsts]]
   repair_timing -setup -setup_margin 0 -match_cell_footprint -skip_buffering -skip_gate_cloning \
@@ -62,8 +68,6 @@ if {!$eco_routed} {
   # Global routes of the routed nets, so that new and changed nets get guides
   # The router keeps the wires it finds and routes only nets without one.
   remove_fillers
-  source [file join [file dirname [info script]] grt_pre.tcl]
-  global_route -congestion_iterations 30
   global_route -start_incremental
 
   # Repair on the extracted figures
