@@ -118,7 +118,7 @@ from = ["u_apb_bridge.held_read_data"]
 to = ["u_apb_bridge.apb_rdata"]
 reason = "read data held stable on core_clk while the synchronised acknowledge is high"
 
-# Hand-off views, committed from run closure-2 and compared with the ones
+# Hand-off views, committed from run closure-2-eco and compared with the ones
 # that make views has just built
 [[rebuilt]]
 committed = "views/dstc.lef"
