@@ -398,6 +398,21 @@ Signals route on M2 to M7 and the clock on M4 to M7; global routing lowers the
 capacity of M2 to M4 (0.55, 0.45 and 0.35) and of the layers above (0.15) to
 push routes off the crowded low layers.
 
+Last violations by ECO
+----------------------
+
+The routed database is not edited by hand. ``make flow-eco`` runs
+``flow/eco.tcl`` on the final database and its extraction, with the
+constraints read against the routed tree. Where hold needs no repair (the
+ECO's hold margin is 0: the room comes from the flow's 15 ps before routing),
+setup is repaired by swapping cells for others of the same footprint, so no
+wire changes and the routed database goes to the final report and GDS as it
+is. Otherwise the ECO adds and resizes cells, legalizes only those, removes
+the wires of every changed net and routes them again incrementally, and
+``flow/eco_run.sh`` tries again with the nets of pins that the router found
+without an access point (DRT-1231). The ECO's output is the database that
+sign-off, the views and the project's own checks read.
+
 Levels
 ------
 
