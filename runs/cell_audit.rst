@@ -1,14 +1,13 @@
-Cell-list audit of run closure-2
-================================
+Cell-list audit of run closure-2-eco
+====================================
 
-``make audit`` (``scripts/cell_audit.py``) as the ``cell_audit`` step of
-``make signoff`` in run closure-2, on the clone at commit a97a2a3, whose flow
-inputs are those of dee7776. It reads every netlist and database that the
-flow wrote, the ECO variant's copy of the final database (``eco/6_0_routed.odb``;
-the ECO itself did not end, see ``closure2.rst``) and the views' netlist. The
-report, as written::
+``make audit`` (``scripts/cell_audit.py``), the ``cell_audit`` step of ``make
+signoff`` in run closure-2-eco, on the clone at commit e7a3d35. It reads every
+netlist and database that the flow wrote (synthesis and each stage), the ECO
+stage's input copy and output (``eco/``), and the views' netlist. The report,
+as written::
 
-   Cell-list audit of commit a97a2a3
+   Cell-list audit of commit e7a3d35
    Approved list: 418 of the kit's 636 cells; SLVT share at most 32% of cells
    Every cell is checked against the list; the counts leave out macros, taps, fillers and decaps.
    
@@ -36,11 +35,15 @@ report, as written::
    base/6_final.odb                                75226        0    14247   18.9%  pass
    base/6_final.v                                  75226        0    14247   18.9%  pass
    eco/6_0_routed.odb                              75226        0    14247   18.9%  pass
-   views/dstc.v                                    75226        0    14247   18.9%  pass
+   eco/6_1_fill.odb                                75226        0    14248   18.9%  pass
+   eco/6_final.odb                                 75226        0    14248   18.9%  pass
+   eco/6_final.v                                   75226        0    14248   18.9%  pass
+   views/dstc.v                                    75226        0    14248   18.9%  pass
    cell audit: pass
 
 The SLVT share is highest after synthesis (27.4%). At global placement the
 cell count falls by about 4,000 and the SLVT count by about 5,300, as the
 timing-driven placement's repair reworks the netlist, and the tree and later
 repairs add cells that are mostly not SLVT, so the final database has 18.9%.
-Every file is under the 32% bar and holds no cell off the approved list.
+The ECO swapped one buffer to SLVT (14,247 to 14,248). Every file is under
+the 32% bar and holds no cell off the approved list.
