@@ -8,22 +8,22 @@ supplies, times it by its Liberty models and tests it through eight scan
 chains. What the ports do is specified in *Sakhalin-DSTC interface*. This page
 gives what the SoC top needs besides.
 
-Every figure here comes from run ``release-1`` (RTL 1113b93, flow 642b7f4),
-which is not signed off (see *Open items*). The figures will be renewed from
-the release run.
+Every figure here comes from run ``closure-2-eco`` (flow of dee7776, ECO and
+``make signoff`` at e7a3d35), whose views are the ones committed under
+``views/`` (see *Open items* for its verdict and what is not yet released).
 
 Views
 -----
 
-``make views`` writes the views from the final database into ``build/views/``,
-and runs the flow to its final stage first. Pointed at a build that already
+``make views`` writes the views from the ECO stage's database into
+``build/views/``, and runs the flow and the ECO stage first. Pointed at a build that already
 exists, it runs no flow step::
 
    make views DSTC_VIEWS_ODB=BUILD/6_final.odb DSTC_VIEWS_SPEF=BUILD/6_final.spef \
               DSTC_VIEWS_GDS=BUILD/6_final.gds
 
 ``DSTC_VIEWS`` moves the output folder, and ``DSTC_VIEWS_SPEF_SLOW`` and
-``DSTC_VIEWS_SPEF_FAST`` take other parasitics for one corner. On release-1 the
+``DSTC_VIEWS_SPEF_FAST`` take other parasitics for one corner. On closure-2-eco the
 target took about 3 minutes on 2 threads.
 
 .. list-table::
@@ -51,8 +51,8 @@ The kit has one set of extraction rules, so both SPEF files hold the flow's one
 extraction. It leaves out via resistance, which the sign-off command's own
 extraction adds. The first line of the LEF and of each Liberty model names the
 script that wrote it, and the header of each model says which corner it is
-and that the SRAM arcs in it are estimates. The LEF and the two models of the
-release will be committed under ``views/``. Every whole sign-off run then
+and that the SRAM arcs in it are estimates. The LEF and the two models of
+run closure-2-eco are committed under ``views/``. Every whole sign-off run
 checks that they equal the ones it has just built, with Liberty figures
 allowed to differ by 1% or 0.5 ps.
 
@@ -71,7 +71,7 @@ Outline and pins
 The outline is 207.36 x 138.24 um with its origin at the lower left corner,
 and the edges below are those of the block placed unrotated (R0). Signal pins
 are 0.024 um wide and 0.084 um deep, at the die edge. Positions are the pin
-centres in um along the edge, from the LEF of release-1.
+centres in um along the edge, from the committed LEF (run closure-2).
 
 .. list-table::
    :header-rows: 1
@@ -84,20 +84,20 @@ centres in um along the edge, from the LEF of release-1.
    * - west
      - M4
      - ``rx_rst_n``, ``rx_data[15:0]``, ``rx_clk``
-     - y 97.356 to 98.988; ``rx_clk`` at 98.220
+     - y 109.644 to 111.276; ``rx_clk`` at 110.508
    * - east
      - M4
-     - ``pkt_data[63:0]``, ``pkt_bytes[2:0]``, ``pkt_error``
-     - y 2.412 to 47.532
+     - ``pkt_data[63:0]``, ``pkt_port_id[15:0]``, ``pkt_last_fragment``,
+       ``pkt_error``, ``pkt_eof``, ``pkt_bytes[2:0]``
+     - y 2.412 to 59.244, interleaved
    * - east
      - M4
-     - ``pkt_port_id[15:0]``, ``pkt_last_fragment``, ``pkt_eof``,
-       ``pkt_ready``, ``pkt_valid``
-     - y 53.484 to 63.756
+     - ``pkt_ready``, ``pkt_valid``
+     - y 60.780, 60.876
    * - east
      - M4
      - ``bwm_ready``, ``bwm_valid``, ``bwm_sof``, ``bwm_data[63:0]``
-     - y 104.076 to 122.700
+     - y 99.180 to 122.700
    * - north
      - M5
      - ``irq``, APB (``apb_*``), ``presetn``, ``pclk``
@@ -108,12 +108,12 @@ centres in um along the edge, from the LEF of release-1.
      - x 93.708
    * - north
      - M5
-     - ``core_clk``, ``scan_out[7:0]``
-     - x 113.676 to 114.444; ``core_clk`` at 113.676
+     - ``core_clk``, ``test_mode``, ``scan_en``
+     - x 113.676, 116.076, 121.068
    * - north
      - M5
-     - ``test_mode``, ``scan_en``, ``scan_in[7:0]``
-     - x 186.060 to 206.508
+     - ``scan_in[7:0]``, ``scan_out[7:0]``, in pairs
+     - x 125.964 to 197.484
    * - south
      - 
      - none
@@ -128,37 +128,37 @@ Clocks
 The three clocks are asynchronous to each other. Each enters at its own pin and
 has its own tree inside the block, built from that pin. The insertion delay is
 given as the mean clock arrival at the port registers (the registers on paths
-to and from the ports), from the clock report of release-1, and as the range
-of the clock-tree arcs in the models.
+to and from the ports) and as the range over all registers, from the clock
+report of run closure-2 (``make clock-report``, flow extraction).
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 24 12 12 20 20
+   :widths: 12 22 10 12 22 22
 
    * - clock
      - source in the SoC
      - period
      - setup uncertainty
      - mean at port registers, SS / FF (ps)
-     - tree arcs of the model, SS (ps)
+     - all registers, SS (ps)
    * - ``core_clk``
      - core clock, 1.0625 GHz
      - 941 ps
      - 28.23 ps
-     - 338.4 / 196.9
-     - 238.9 to 402.1
+     - 337.6 / 198.9
+     - 315.8 to 404.0
    * - ``rx_clk``
      - PMA recovered clock, 622.08 MHz
      - 1607.5 ps
      - 48.225 ps
-     - 139.0 / 79.6
-     - 119.0 to 144.6
+     - 135.9 / 79.0
+     - 133.5 to 137.6
    * - ``pclk``
      - APB clock, 125 MHz
      - 8 ns
      - 240 ps
-     - 123.1 / 70.9
-     - 98.0 to 136.8
+     - 134.9 / 78.6
+     - 134.1 to 135.5
 
 Hold uncertainty is 8 ps on every clock. In scan shift every clock comes from
 the tester at 10 ns.
@@ -245,8 +245,8 @@ In scan shift every port has 3.0 ns, 30% of the 10 ns period.
 
 Sign-off counts each budget from the mean clock arrival at the block's port
 registers, not from the clock pin. For example, ``pkt_ready`` may arrive
-420 ps after ``core_clk`` reaches the port registers, which at SS in release-1
-is 338.4 + 420 = 758 ps after the edge at the ``core_clk`` pin. ``dstc.sdc``
+420 ps after ``core_clk`` reaches the port registers, which at SS in closure-2
+is 337.6 + 420 = 758 ps after the edge at the ``core_clk`` pin. ``dstc.sdc``
 and ``dstc_shift.sdc`` give the budgets as plain numbers from the clock pin,
 because the mean arrival differs by corner. For setup they are therefore
 stricter on outputs and looser on inputs than sign-off by that arrival, and for
@@ -270,31 +270,30 @@ Power
      - ``VSS``
    * - M9
      - vertical
-     - 9 straps, 1.6 um wide, x from 16.804 every 21.6 um
-     - 10 straps, 1.6 um wide, x from 6.004 every 21.6 um
+     - 9 straps, 1.6 um wide, left edges from x 16.696 every 21.6 um
+     - 10 straps, 1.6 um wide, left edges from x 5.896 every 21.6 um
    * - M8
      - horizontal
-     - 12 straps, 1.6 um wide, y from 9.46 every 10.8 um
-     - 13 straps, 1.6 um wide, y from 4.06 every 10.8 um
+     - 12 straps, 1.6 um wide, lower edges from y 9.46 every 10.8 um
+     - 13 straps, 1.6 um wide, lower edges from y 4.06 every 10.8 um
 
-The M9 straps run from y 2.151 to 136.089 and the M8 straps from x 4.104 to
+The M9 straps run from y 2.151 to 136.089 and the M8 straps from x 3.996 to
 203.256. There is one supply, at 0.7 V nominal (0.63 V at SS, 0.77 V at FF).
 
 The static IR drop limit of 2% per rail covers the block and the SoC grid
 together, since their drops add. Fed at every M9 pin, the block itself used
-1.30% on ``VDD`` and 1.25% on ``VSS`` in release-1, at the workload run's power
-(65.9 mW at TT) with the SRAMs counted at 4 mW for each 256x256 and 1.5 mW for
-each other one. That
-leaves the SoC grid 0.70% on ``VDD`` and 0.75% on ``VSS`` down to the block's
-pins. The share will be renewed from the release run.
+1.30% in closure-2-eco, at the workload run's power (67.3 mW at TT) with the
+SRAMs counted at 4 mW for each 256x256 and 1.5 mW for each other one. That
+leaves the SoC grid about 0.70% down to the block's pins.
 
 Scan
 ----
 
 There are eight chains, each on one clock, and no chain crosses a domain. Flops
 are scan flops with only an inverted output, so a chain with an odd number of
-flops inverts the data. The lengths are from release-1, whose shift simulation
-passed on all eight chains from the final database.
+flops inverts the data. The lengths are from run closure-2, whose shift
+simulation passed on all eight chains from the final database (three runs of
+1,731 cycles at 10 ns).
 
 .. list-table::
    :header-rows: 1
@@ -306,18 +305,18 @@ passed on all eight chains from the final database.
      - clock
      - flops
      - output
-   * - 0 to 3
-     - ``scan_in[0]`` to ``[3]``
-     - ``scan_out[0]`` to ``[3]``
+   * - 0 to 4
+     - ``scan_in[0]`` to ``[4]``
+     - ``scan_out[0]`` to ``[4]``
      - ``core_clk``
-     - 1,670 each
-     - as shifted in
-   * - 4, 5
-     - ``scan_in[4]``, ``[5]``
-     - ``scan_out[4]``, ``[5]``
-     - ``core_clk``
-     - 1,671 each
+     - 1,667 each
      - inverted
+   * - 5
+     - ``scan_in[5]``
+     - ``scan_out[5]``
+     - ``core_clk``
+     - 1,666
+     - as shifted in
    * - 6
      - ``scan_in[6]``
      - ``scan_out[6]``
@@ -331,10 +330,10 @@ passed on all eight chains from the final database.
      - 86
      - as shifted in
 
-The chains hold 10,244 flops. The 34 flops left out are the 30 with an
+The chains hold 10,223 flops. The 34 flops left out are the 30 with an
 asynchronous reset (the three reset synchronisers and the rx FIFO's
 synchronisers) and the first stages of the four APB synchronisers. Shift runs
-at 100 MHz on all three clocks, and a full load takes 1,671 shift cycles.
+at 100 MHz on all three clocks, and a full load takes 1,667 shift cycles.
 
 Test mode
 ---------
@@ -381,21 +380,20 @@ the macros with models of its own.
 Open items
 ----------
 
-Release-1 is not signed off, and these items touch integration:
+These items touch integration:
 
-- Hold at SS misses by 5.6 ps on ``scan_in[7]``, which reaches its chain's
-  first flop with no buffer, as does ``scan_in[5]``.
-- The ``core_clk`` port registers spread up to 48.3 ps from their mean arrival
-  at SS, against the 47.05 ps that sign-off allows, and the budgets count from
-  that mean.
-- Detailed routing left one M4 spacing violation between the two output FIFO
-  macros (at 186.548, 44.184 um), and the GDS holds it.
-- The sign-off check of the RTL against the final netlist is open, while the
-  equivalence of the final netlist with the synthesized one passes.
-- The scan inputs and test controls sit together at the north-east corner,
-  and the scan outputs beside ``core_clk``.
-- The views here are release-1's. The committed LEF and models, the IR share
-  and every figure on this page are to come from the release run.
+- Run closure-2-eco is not signed off: the ECO's one cell swap left two nets of
+  the AES S-box logic without wires, so parasitics, LVS and routing fail on
+  them, and the GDS holds those two opens. The ECO stage is to be fixed and
+  run again before these views are used.
+- Release 1.0 is not made: the release run of the sign-off command has not
+  been run on these views.
+- Hold keeps 5.9 ps of room at FF inside the block. The sign-off command's
+  notes (*closing*, asap7 at 20,000 cells and more) report hold inside a block
+  4 to 6 ps worse in flat timing at a top than in the block alone, so that
+  room covers it only just.
+- The scan pins stand in pairs along the north edge from x 126 to 197 um, to
+  the east of ``core_clk``, ``test_mode`` and ``scan_en``.
 - There is no shift-mode Liberty model. Scan timing at the SoC top rests on
   the block's shift-mode budgets in ``dstc_shift.sdc``.
 - Scan capture is not a mode of sign-off and is not timed as such.

@@ -128,3 +128,23 @@ otherwise. Each run has a record beside this file.
      - 
      - 
      - ci.rst
+   * - closure-2
+     - dee7776 (make signoff, clean clone); sign-off of the final stage at a97a2a3
+     - GDS and whole sign-off of the final stage (SIGNOFF FAIL: setup -3.7 ps at SS, one endpoint); ECO routed path stopped
+     - -3.7 (sign-off, SS)
+     - -3.7
+     - +5.9 (sign-off, FF)
+     - 0
+     - 0; DRC deck 0 outside the stock classes
+     - 75,226 cells, 10,707.7 um2
+     - closure2.rst
+   * - closure-2-eco
+     - e7a3d35 (make signoff on closure-2's build; ECO swap path)
+     - ECO and whole sign-off (SIGNOFF FAIL)
+     - +18.3 (sign-off, SS)
+     - 0
+     - +5.9 (sign-off, FF)
+     - 0
+     - 2 nets unrouted by the ECO's cell swap
+     - 75,226 cells
+     - closure2_eco.rst

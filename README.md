@@ -6,55 +6,63 @@ framer, RS(248,216) decoder, XGEM delineator, Port-ID filter, AES-128 CTR, and
 OpenROAD-flow-scripts on ASAP7, on an approved cell list, at 941 ps, with nine
 SRAM macros, as one flat level `dstc`.
 
-![routed layout, run release-1](runs/release1_routed.png)
+![routed layout, run closure-2-eco](runs/closure2_eco_routed.png)
 
-**Status: not signed off.** The frozen RTL has been taken through the whole
-flow to GDS and through the whole sign-off once (run `release-1`). Setup, IR
-drop, DRC, LVS, gate-level simulation, equivalence of the final netlist with the
-synthesized one, coverage and mutants pass. With its failures listed in
-`signoff/pending`, each with its cause, the sign-off command ends SIGNOFF OPEN
-on that build (24 checks pass; rtl, routing, slack, clocks and electrical are
-open). These are the next work.
+**Status: not signed off.** `make signoff` on the ECO's database ends SIGNOFF
+FAIL in run `closure-2-eco`: the ECO repaired the one setup miss of the routed database
+(-3.7 to +18.3 ps) by swapping one buffer to SLVT, but the swap removed the
+wires of that buffer's two nets, and the ECO's swap path did not route them
+again, so parasitics, LVS and routing each report those two nets. Every other
+check of the sign-off command and every own check passed. The same build's
+final stage, signed off without the ECO (run `closure-2`), failed only on that
+setup miss. The ECO's misses are listed in `signoff/pending` with their cause.
+Release 1.0 is not made: the release bars allow nothing open. What stays open
+is listed under *Open items*.
 
 ## Targets against results
 
-Figures from run `release-1` come from `make signoff` on a clean clone: RTL
-frozen at 1113b93, flow of 642b7f4 (`runs/release1.rst`).
+Figures are from run `closure-2-eco`: the flow of commit dee7776 through its
+final stage on a clean clone, the ECO stage and `make signoff` at e7a3d35
+(`runs/closure2.rst`, `runs/closure2_eco.rst`). The sign-off command judges
+the limits; the figures are its own unless the row says otherwise.
 
-| target | limit | result | run, commit |
+| target | limit | result | run |
 |---|---|---|---|
-| core clock setup, routed, extracted | slack >= 0 at SS, TT, FF | +51.9 ps SS, +197.0 ps TT, +276.2 ps FF | release-1 |
-| hold, both modes | slack >= 0 at SS, TT, FF | -5.6 ps SS (one scan input), +1.8 ps TT, +3.6 ps FF; open | release-1 |
-| port registers from the mean clock arrival (core_clk) | 5% of the period, 47.05 ps | 48.3 ps SS, 41.4 ps TT, 39.7 ps FF; open | release-1 |
-| clock slew | 60 ps | 139.6 ps at 96 pins of one gated branch; open | release-1 |
-| data slew | Liberty's 320 ps | 522 ps at 137 pins behind one buffer; open | release-1 |
-| routing and DRC | no violation beyond a stock block's classes | 1 routing spacing violation (open); DRC deck 0 outside stock classes | release-1 |
-| LVS | clean | pass, no open or short | release-1 |
-| static IR drop | 2% per rail | 1.30% VDD, 1.25% VSS | release-1 |
-| power, workload run, TT | reported | 65.9 mW | release-1 |
-| SLVT share | at most 32% | 26.3% after synthesis, 18.0% final | release-1 |
-| cells outside the approved list | none in any netlist | none in 16 netlists and databases | release-1 |
-| size | planned about 50,000; ceiling 100,000 | 70,390 after synthesis, 74,711 placed and routed | release-1 |
-| outline | 1.5:1, wider than tall, 56% starting utilization | die 207.36 x 138.24 um (1.5000:1), 56.0% at the floorplan | release-1 |
-| scan | eight chains, shift through every chain | 10,244 flops in 8 chains, shift simulation passes on the final database | release-1 |
-| RTL matches the final netlist | proof and random cycles | 2,912 of 9,893 registers differ as paired by the check; open | release-1 |
-| lost XGEM frames, sustained run | 0 | 0 | release-1 |
-| sustained run length | at least 40,000 core cycles | 42,848 | release-1 |
-| codeword interval, decoder rate | at most 124 cycles | 124 | release-1 |
-| correction latency | at most 64 cycles | 56 | release-1 |
-| keystream interval | at most 15 cycles | 11 | release-1 |
-| coverage | 90% of lines and branches | 99.77% lines, 99.52% branches | release-1 |
-| mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 17 of 20 | release-1 |
+| parasitics | every loaded net extracted | 2 of 75,340 nets without parasitics, the same two; open | closure-2-eco |
+| core clock setup, routed, extracted | slack >= 0 at SS, TT, FF | +18.3 ps SS, +157.1 ps TT, +229.1 ps FF (function mode) | closure-2-eco |
+| hold, both modes | slack >= 0 at SS, TT, FF | +24.4 ps SS, +14.3 ps TT, +5.9 ps FF | closure-2-eco |
+| port registers from the mean clock arrival (core_clk) | 5% of the period, 47.05 ps | 15.0 ps SS | closure-2-eco |
+| clock slew | 60 ps | 38.0 ps | closure-2-eco |
+| core_clk spread over all registers | none (60 ps aimed at) | 88.3 ps SS | closure-2-eco |
+| data slew and fanout | Liberty's limits | electrical passes | closure-2-eco |
+| routing and DRC | no router violation or open; DRC beyond a stock block's classes | 0 router violations, but 2 nets open (no wires after the ECO's swap); open. DRC 0 outside the stock classes | closure-2-eco |
+| LVS | clean | 2 nets open, the same two; open (closure-2's final stage passed) | closure-2-eco |
+| static IR drop | 2% per rail | 1.30% (9.13 mV) | closure-2-eco |
+| power, workload run, TT | reported | 67.3 mW, of which the SRAMs 48.3 | closure-2-eco |
+| SLVT share | at most 32% | 27.4% after synthesis, 18.9% final (`runs/cell_audit.rst`) | closure-2-eco |
+| cells outside the approved list | none in any netlist | none in 27 netlists and databases (`runs/cell_audit.rst`) | closure-2-eco |
+| size | planned about 50,000; ceiling 100,000 | 70,384 after synthesis, 75,226 placed and routed | closure-2-eco |
+| outline | 1.5:1, 56% starting utilization; die at most 28,666 um2 | die 207.36 x 138.24 um (28,665.4 um2), 56.0% at the floorplan | closure-2-eco |
+| scan | eight chains, shift through every chain | 10,223 flops in 8 chains; shift simulation passes on the final database (own check) | closure-2-eco |
+| RTL matches the final netlist | rtl check, equiv, gatesim | all three pass | closure-2-eco |
+| lost XGEM frames, sustained run | 0 | 0 | closure-2-eco |
+| sustained run length | at least 40,000 core cycles | 42,848 | closure-2-eco |
+| codeword interval, decoder rate | at most 124 cycles | 124 | closure-2-eco |
+| correction latency | at most 64 cycles | 56 | closure-2-eco |
+| keystream interval | at most 15 cycles | 11 | closure-2-eco |
+| coverage | 90% of lines and branches | 99.77% lines, 99.52% branches | closure-2-eco |
+| mutants caught | 85% of 30, 70% of 20 in control | 90% of 30, 85% of 20 | closure-2-eco |
 
 The bench figures are measured at the ports as `doc/verification.rst` defines
 them. `CHIEN_PAR` is 3 (see `runs/chien_par.rst`).
 
 ## RTL freeze and outline
 
-The RTL is frozen at commit 1113b93 (`doc/plan.rst`, *RTL freeze*). At 56%
-starting utilization the frozen netlist gives a die of 207.36 x 138.24 um
-(1.5000:1, 28,665.4 um2) around a core of 199.152 x 133.92 um, derived in
-`doc/plan.rst`, *Floorplan*.
+The RTL is frozen at commit 1113b93 (`doc/plan.rst`, *RTL freeze*); since
+then only synthesis settings changed, so that register names and state codes
+stay those of the RTL. At 56% starting utilization the netlist gives a die of
+207.36 x 138.24 um (1.5000:1, 28,665.4 um2, under the locked goal of 28,666)
+around a core of 199.26 x 133.92 um, derived in `doc/plan.rst`, *Floorplan*.
 
 ## Tools
 
@@ -78,13 +86,21 @@ that fails and is listed under its own name in `signoff/pending` is reported as
 open and does not fail CI; every other failure does. CI takes 28.4 minutes
 on a clean clone (run `ci-2`, `runs/ci.rst`), against a target of 20.
 
-`make signoff` rebuilds the level to GDS and runs the whole sign-off: the
-`signoff` command in both modes at every corner, then the project's own checks
+`make signoff` rebuilds the level to GDS, runs the ECO stage on the routed
+database (`make flow-eco`: the last timing misses repaired on the extracted
+parasitics, by cell swaps without new wires where hold needs no repair, else
+with new cells and an incremental route), and runs the whole sign-off on the
+ECO's output: the `signoff` command in both modes at every corner, beside the
+project's own checks
 (scan shift simulation on the final database, four-state reset simulation,
 cell-list audit and SLVT share of every netlist and database, floorplan and scan
 targets, clock insertion delay and skew, hand-off views, layout picture). It
-takes hours and runs outside CI. `make views` writes the hand-off views (GDS,
-LEF, Liberty and SPEF per corner, netlist, SDC) under `build/views`.
+takes about four hours on this machine and runs outside CI;
+`DSTC_SIGNOFF_VARIANT=base` signs off the flow's final stage without the ECO.
+`make views` writes the hand-off views (GDS, LEF, Liberty and SPEF per corner,
+netlist, SDC) under `build/views`; the LEF and the two Liberty models are also
+committed under `views/`, and every whole sign-off run checks that they equal
+the ones just built. `doc/integration.rst` is what chip integration needs.
 
 ## Layout of the repository
 
@@ -98,42 +114,57 @@ LEF, Liberty and SPEF per corner, netlist, SDC) under `build/views`.
 | `flow/` | constraints, cell list, OpenROAD-flow-scripts configuration and hooks |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `scripts/` | CI steps and the project's own checks |
-| `doc/` | plan, interface, unit formats, design review, verification plan |
-| `runs/` | run table and run records |
+| `doc/` | plan, interface, unit formats, design review, verification plan, integration notes |
+| `views/` | committed hand-off views: LEF abstract, Liberty at SS and FF (generated by `make views`) |
+| `runs/` | run table, run records, layout pictures |
 
 ## Open items
 
-Each failure of `release-1` stands in `signoff/pending` with its figure and
-cause; `runs/release1.rst` has the detail.
+Each item gives its figure and cause; `signoff/pending` lists those that a
+check reports.
 
-- Port skew at SS and clock slew on the gated branch of the `out_fifo` output
-  registers, whose clock gate drives one BUFx8 for 95 clock pins.
-- Data slew behind one BUFx24 in the Port-ID filter (160 loads); no
-  `repair_design` runs after global routing.
-- `scan_in[5]` and `scan_in[7]` have no input buffer, and `scan_in[7]` misses
-  hold by 5.6 ps at SS.
-- One spacing violation that detailed routing left at the output FIFO macros.
-- The `rtl` check finds register and macro-input differences between the RTL
-  and the final netlist, while `equiv` and `gatesim` pass; not yet diagnosed.
-- The crossings check failed in the first whole run of `release-1` for want
-  of `[[crossing]]` entries; they were added, and the second whole run on the
-  same build passed it.
-- The scan shift simulation failed to start in `make signoff` (a relative
-  path); fixed, and it passed by hand on the same database.
-- The scan pins are bunched on the north edge; `flow/pins.tcl` does not spread
-  them.
-- Six mutants of the last draw survive: a reject during the table clear that
-  the ports cannot reach, two that change only idle SRAM pins or test-mode
-  behaviour, and three that change no output by reading of the RTL
-  (`runs/mutants.rst`).
+- The ECO's swap path: the one cell swap of closure-2-eco removed the wires
+  of the swapped buffer's two nets (`net6110` and `net6111` of
+  `u_aes_ctr/u_cipher/u_round.g_sbox[4].u_sbox`), which the path did not route
+  again, so sign-off's parasitics, LVS and routing checks fail on them
+  (`runs/closure2_eco.rst`). The fix, not yet made: route every net of a
+  changed cell that has no wire after the swaps. Without the ECO, the same
+  build fails only on one setup endpoint at -3.7 ps at SS
+  (`u_aes_ctr/u_cipher/state[68]`, run `closure-2`).
+- Release 1.0 is not made: the release bars allow nothing open. The release
+  run (`signoff run --release`) also refuses to record, so it must follow a
+  whole run whose record is committed. The committed views, the audit table
+  and the integration notes are in.
 - At `CHIEN_PAR` = 2 the top-level decoder-rate run gives a codeword interval
-  of 127 cycles and a correction latency of 104 (`make chien-par`), although
-  the requirement accepts 2 with the same throughput. The decoder itself keeps
-  pace at 2. The output FIFO holds each frame's last word until its codeword's
-  status, which at 2 comes 43 cycles after the next codeword has entered, so
-  the next codeword's first frame waits. The design uses 3
-  (`runs/chien_par.rst`).
+  of 127 cycles and a correction latency of 104 (`make chien-par`), against
+  124 and 64, although the requirement accepts 2 with the same throughput.
+  The decoder keeps pace at 2. The output FIFO holds each frame's last word
+  until its codeword's status, which at 2 comes 43 cycles after the next
+  codeword has entered, so the next codeword's first frame waits. The design
+  uses 3 (`runs/chien_par.rst`); the row `chien-par` in `signoff/pending`
+  keeps CI's run at 2 open.
+- CI takes 28.4 minutes against a target of 20: the flow lane (synthesis,
+  floorplan and global placement, whose timing- and routability-driven
+  iterations alone take about 25 minutes) is the whole of it (`runs/ci.rst`).
+- The `core_clk` spread over all registers is 88.3 ps at SS, against the
+  60 ps aimed at in the closure work; no limit binds it, and the port
+  registers are 15.0 ps from their mean against the 47.05 ps bar. The spread
+  comes from the clock gates that no balancing move brought nearer
+  (`runs/closure_cts.rst`).
+- Hold keeps 5.9 ps of room at FF in sign-off (shift and function mode), from
+  the flow's 15 ps margin before routing.
+- The ECO stage's routed path, for misses that need new cells, did not end in
+  closure-2: its detailed route visited the whole die in every pass, the
+  violations fell only from 752 to 658 in a pass, and two scan-enable pins of
+  untouched flops lost their access points (DRT-1231). Not yet diagnosed
+  further; the swap path served this run (`runs/closure2.rst`).
+- The flow's own IR figure (6.76%) differs from sign-off's (1.30%): another
+  corner, power, sources and layer resistance (`runs/closure1.rst`).
 - The planned size is corrected from about 50,000 to about 70,000 instances
-  (`doc/plan.rst`, *Planned size*).
+  (`doc/plan.rst`, *Planned size*); the routed block has 75,226.
+- Mutants: the draw of sign-off's check passes its bars; survivors 92, 96 and
+  107 are proved equivalent in `runs/mutants.rst`, and the others change only
+  idle SRAM pins, test-mode behaviour or a reject that the ports cannot reach
+  during the table clear.
 - Figures that rest on the SRAM models are estimates: the macros have only a
   typical timing view, and their power is what the limits state.
