@@ -40,6 +40,12 @@ proc eco_worst_slack {kind} {
 # of the same footprint (a threshold-voltage flavour of the same cell, whose
 # pins lie where the old one's did). No wire changes, so the routed database
 # stays routed and only its GDS and extraction are made again.
+# The resizer's swaps are only chosen here: the global router's incremental
+# update at the end of repair_timing removes the wires of every net of a
+# swapped cell (seen in closure-2-eco, where two nets were left without
+# wires). The chosen swaps are written to 6_0_eco_swaps.txt, and
+# flow/eco_swap.tcl applies them to the routed database in a session of its
+# own, by odb alone, and checks that every net keeps its wires.
 set eco_routed 1
 # The global router's view of the nets is built first: the resizer reports
 # each swapped cell's nets to it, and without it openroad stops on a
@@ -48,23 +54,45 @@ set eco_routed 1
 source [file join [file dirname [info script]] grt_pre.tcl]
 global_route -congestion_iterations 30
 if {[eco_worst_slack min] >= $::env(DSTC_ECO_HOLD_MARGIN)} {
-  set cells_before [llength [$block getInsts]]
+  set masters_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  }
   repair_timing -setup -setup_margin 0 -match_cell_footprint -skip_buffering -skip_gate_cloning \
     -skip_pin_swap -skip_buffer_removal
   set setup_after [eco_worst_slack max]
   set hold_after [eco_worst_slack min]
   puts [format "ECO: swaps of the same footprint: setup %.1f ps, hold %.1f ps" $setup_after $hold_after]
-  if {[llength [$block getInsts]] != $cells_before} {
-    error "ECO: a repair without new wires added cells"
+  if {[llength [$block getInsts]] != [dict size $masters_before]} {
+    error "ECO: a repair without new wires added or removed cells"
   }
   if {$setup_after >= 0 && $hold_after >= $::env(DSTC_ECO_HOLD_MARGIN)} {
     set eco_routed 0
+    set swaps {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $masters_before $name]} {
+        error "ECO: a repair without new wires renamed or added $name"
+      }
+      set master [[$inst getMaster] getName]
+      if {$master ne [dict get $masters_before $name]} {
+        lappend swaps "$name [dict get $masters_before $name] $master"
+      }
+    }
+    set stream [open $::env(RESULTS_DIR)/6_0_eco_swaps.txt w]
+    puts $stream "# instance, cell before, cell after: swaps chosen by flow/eco.tcl, applied by flow/eco_swap.tcl"
+    foreach line $swaps {
+      puts $stream $line
+    }
+    close $stream
+    puts "ECO: [llength $swaps] swaps of the same footprint written to 6_0_eco_swaps.txt; no wire changes"
+    # Nothing of this session is written: its database has lost the wires of
+    # the swapped cells' nets.
+    exit 0
   }
 }
 
-if {!$eco_routed} {
-  puts "ECO: no wire changed, no routing"
-} else {
+if {$eco_routed} {
   # Global routes of the routed nets, so that new and changed nets get guides
   # The router keeps the wires it finds and routes only nets without one.
   remove_fillers

@@ -33,7 +33,7 @@ DSTC_PLACE_INPUTS = $(addprefix $(DSTC_FLOW_DIR)/, place.mk global_place_post.tc
 DSTC_CTS_INPUTS = $(addprefix $(DSTC_FLOW_DIR)/, cts.mk cts_pre.tcl cts_post.tcl scan_reorder.tcl stage_report.tcl)
 DSTC_ROUTE_INPUTS = $(addprefix $(DSTC_FLOW_DIR)/, route.mk grt_pre.tcl grt_post.tcl area_report.tcl)
 DSTC_FINAL_INPUTS = $(addprefix $(DSTC_FLOW_DIR)/, final.mk final_pre.tcl final_post.tcl area_report.tcl)
-DSTC_ECO_INPUTS = $(addprefix $(DSTC_FLOW_DIR)/, eco.tcl eco_run.sh grt_pre.tcl stage_report.tcl)
+DSTC_ECO_INPUTS = $(addprefix $(DSTC_FLOW_DIR)/, eco.tcl eco_swap.tcl eco_run.sh grt_pre.tcl stage_report.tcl)
 
 .PHONY: flow-dont-use flow-synth flow-floorplan flow-global-place flow-place \
   flow-cts flow-global-route flow-route flow-final flow-eco \
@@ -114,6 +114,8 @@ $(DSTC_STAMPS)/final.done: $(DSTC_STAMPS)/route.done $(DSTC_STAMPS)/final.hash
 # The ECO repairs hold misses only: the room that sign-off keeps comes from
 # the flow's HOLD_SLACK_MARGIN before routing. At 10 ps it put 52 buffers on
 # closure-2's database, whose routing did not end (runs/closure2.rst).
+# Where swaps of the same footprint meet setup, flow/eco.tcl only writes them
+# down and flow/eco_swap.tcl applies them in a session of its own.
 DSTC_ECO_HOLD_MARGIN ?= 0
 $(DSTC_STAMPS)/eco.done: $(DSTC_STAMPS)/final.done $(DSTC_STAMPS)/eco.hash
 	rm -rf $(DSTC_ECO_RESULTS) $(DSTC_WORK)/logs/asap7/dstc/eco $(DSTC_WORK)/reports/asap7/dstc/eco $(DSTC_WORK)/objects/asap7/dstc/eco
@@ -124,6 +126,9 @@ $(DSTC_STAMPS)/eco.done: $(DSTC_STAMPS)/final.done $(DSTC_STAMPS)/eco.hash
 	$(DSTC_FLOW_DIR)/eco_run.sh $(DSTC_ECO_RESULTS)/eco_pins.txt $(DSTC_WORK)/logs/asap7/dstc/eco/6_0_eco.log \
 	  $(ORFS) FLOW_VARIANT=eco NUM_CORES=$(DSTC_ROUTE_THREADS) DSTC_ECO_HOLD_MARGIN=$(DSTC_ECO_HOLD_MARGIN) \
 	  DSTC_ECO_PINS=$(DSTC_ECO_RESULTS)/eco_pins.txt run RUN_SCRIPT=$(DSTC_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	if [ -f $(DSTC_ECO_RESULTS)/6_0_eco_swaps.txt ]; then \
+	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(DSTC_FLOW_DIR)/eco_swap.tcl RUN_LOG_NAME_STEM=6_0_eco_swap; \
+	fi
 	test -s $(DSTC_ECO_RESULTS)/6_1_fill.odb
 	cp $(DSTC_ECO_RESULTS)/6_1_fill.sdc $(DSTC_ECO_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=eco NUM_CORES=$(DSTC_ROUTE_THREADS) do-6_report do-gds
