@@ -40,10 +40,11 @@ proc eco_worst_slack {kind} {
 # of the same footprint (a threshold-voltage flavour of the same cell, whose
 # pins lie where the old one's did). No wire changes, so the routed database
 # stays routed and only its GDS and extraction are made again.
-# The resizer's swaps are only chosen here: the global router's incremental
-# update at the end of repair_timing removes the wires of every net of a
-# swapped cell (seen in closure-2-eco, where two nets were left without
-# wires). The chosen swaps are written to 6_0_eco_swaps.txt, and
+# The resizer's swaps are only chosen here: a swap made by repair_timing
+# left the swapped cell's nets without wires (closure-2-eco, two nets),
+# while odb's swapMaster alone keeps them (flow/eco_swap.tcl checks it); the
+# resizer and the global router's update on its swaps were not told apart.
+# The chosen swaps are written to 6_0_eco_swaps.txt, and
 # flow/eco_swap.tcl applies them to the routed database in a session of its
 # own, by odb alone, and checks that every net keeps its wires.
 set eco_routed 1
