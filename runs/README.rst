@@ -148,3 +148,13 @@ otherwise. Each run has a record beside this file.
      - 2 nets unrouted by the ECO's cell swap
      - 75,226 cells
      - closure2_eco.rst
+   * - closure-2-swap
+     - f2d6548 (make flow-eco on closure-2's build; ECO swap path, third form)
+     - ECO and sign-off of six checks (SIGNOFF PARTIAL: parasitics, lvs, routing, slack, electrical, equiv pass)
+     - +18.3 (sign-off, SS)
+     - 0
+     - +5.9 (sign-off, FF)
+     - 0
+     - 0 (routing check)
+     - 75,226 cells
+     - closure2_eco.rst

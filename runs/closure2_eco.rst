@@ -66,3 +66,38 @@ paths, and after the swaps route every net of a changed cell that has no
 wire, with ``global_route -end_incremental`` and ``detailed_route``. In the
 first form the ECO's detailed route took about 10 minutes a pass over the
 whole die, so the swap path would then take that much longer.
+
+Swap path, third form (closure-2-swap)
+--------------------------------------
+
+At f2d6548 the ECO's swap path chooses its swaps with ``repair_timing`` as
+before, but only writes them to ``6_0_eco_swaps.txt`` and ends without
+writing its database. ``flow/eco_swap.tcl`` then reads the routed database
+in a session of its own, in which neither the resizer nor the global router
+starts, applies each swap with odb's ``dbInst::swapMaster``, and fails unless
+every net of a swapped cell still has its wires. On closure-2's build
+(``make flow-eco``, 15 minutes with the final report and GDS), from the logs::
+
+   ECO: swaps of the same footprint: setup 18.3 ps, hold 5.9 ps
+   ECO: 1 swaps of the same footprint written to 6_0_eco_swaps.txt; no wire changes
+   ECO swap: u_aes_ctr/u_cipher/u_round.g_sbox\[4\].u_sbox/fanout6111 BUFx2_ASAP7_75t_L -> BUFx2_ASAP7_75t_SL
+   ECO swap: 1 cells swapped, 2 nets of theirs checked, each with its wires
+
+So odb's swap alone keeps the wires, and the loss came from inside
+``repair_timing`` (the resizer, or the global router's update on its swap;
+these two were not told apart). The sign-off command was then run on that
+database for the checks that had failed and those that a swap could move
+(``signoff run signoff/dstc.toml -D variant=eco --only
+parasitics,lvs,routing,slack,electrical,equiv -j 4``)::
+
+   PASS  lvs          7 of 7 items passed, 205 s
+   PASS  equiv        6 of 6 items passed, 256 s
+   PASS  electrical   13 of 13 items passed, 579 s
+   PASS  parasitics   3 of 3 items passed, 586 s
+   PASS  slack        45 of 45 items passed, 587 s
+   PASS  routing      6 of 6 items passed, 748 s
+   figures: wire_length_um=4.2075e+05 period_ns=0.941 setup_slack_ns=0.018264 hold_slack_ns=0.005868
+   SIGNOFF PARTIAL dstc (not signed off): 6 passed; not run: lock, design, ...
+
+This partial run signs nothing off; it decided that the fix serves. The
+whole run on a clean clone is ``closure-3``.
