@@ -8,16 +8,17 @@ SRAM macros, as one flat level `dstc`.
 
 ![routed layout, run closure-2-eco](runs/closure2_eco_routed.png)
 
-**Status: not signed off.** `make signoff` on the ECO's database ends SIGNOFF
+**Status: not signed off.** `make signoff` on the ECO's database ended SIGNOFF
 FAIL in run `closure-2-eco`: the ECO repaired the one setup miss of the routed database
 (-3.7 to +18.3 ps) by swapping one buffer to SLVT, but the swap removed the
-wires of that buffer's two nets, and the ECO's swap path did not route them
-again, so parasitics, LVS and routing each report those two nets. Every other
-check of the sign-off command and every own check passed. The same build's
-final stage, signed off without the ECO (run `closure-2`), failed only on that
-setup miss. The ECO's misses are listed in `signoff/pending` with their cause.
-Release 1.0 is not made: the release bars allow nothing open. What stays open
-is listed under *Open items*.
+wires of that buffer's two nets, so parasitics, LVS and routing each reported
+those two nets. Every other check of the sign-off command and every own check
+passed. The ECO's swap path now applies its swaps by odb in a session of its
+own and checks every swapped cell's wires (commit f2d6548); on closure-2's
+build, sign-off's parasitics, LVS, routing, slack, electrical and equiv
+checks then pass (run `closure-2-swap`, a partial run, which signs nothing
+off). The whole run on a clean clone at that commit, `closure-3`, is under
+way. Release 1.0 is not made. What stays open is listed under *Open items*.
 
 ## Targets against results
 
@@ -125,12 +126,12 @@ check reports.
 
 - The ECO's swap path: the one cell swap of closure-2-eco removed the wires
   of the swapped buffer's two nets (`net6110` and `net6111` of
-  `u_aes_ctr/u_cipher/u_round.g_sbox[4].u_sbox`), which the path did not route
-  again, so sign-off's parasitics, LVS and routing checks fail on them
-  (`runs/closure2_eco.rst`). The fix, not yet made: route every net of a
-  changed cell that has no wire after the swaps. Without the ECO, the same
-  build fails only on one setup endpoint at -3.7 ps at SS
-  (`u_aes_ctr/u_cipher/state[68]`, run `closure-2`).
+  `u_aes_ctr/u_cipher/u_round.g_sbox[4].u_sbox`), so sign-off's parasitics,
+  LVS and routing checks failed on them (`runs/closure2_eco.rst`). Fixed at
+  f2d6548: `flow/eco.tcl` only chooses the swaps, and `flow/eco_swap.tcl`
+  applies them by odb and fails if a swapped cell's net has no wire. The
+  partial run `closure-2-swap` passes those checks; the whole run
+  `closure-3` has not yet ended.
 - Release 1.0 is not made: the release bars allow nothing open. The release
   run (`signoff run --release`) also refuses to record, so it must follow a
   whole run whose record is committed. The committed views, the audit table
