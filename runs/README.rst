@@ -158,3 +158,13 @@ otherwise. Each run has a record beside this file.
      - 0 (routing check)
      - 75,226 cells
      - closure2_eco.rst
+   * - eco-pad
+     - f2d6548 (experiment outside make on closure-2's build; ECO routed path with padding)
+     - ECO detailed route, stopped by DRT-1231 in its first pass
+     - 
+     - 
+     - 
+     - 
+     - 237 at 30% of the first pass
+     - 52 hold buffers added
+     - closure2.rst

@@ -109,10 +109,43 @@ Diagnosis, as far as it went:
   fillers, so a buffer that abuts a flop may cover the access points that the
   flop's pin had. This was not checked against the placement.
 
-Not yet tried: padding the new cells in the ECO's legalization, destroying
-the wires of every net whose pins lie next to a new cell, and the flow's own
-repair with a larger hold margin before routing (``HOLD_SLACK_MARGIN``), so
-that no ECO is needed for hold.
+Not yet tried: destroying the wires of every net whose pins lie next to a
+new cell, and the flow's own repair with a larger hold margin before routing
+(``HOLD_SLACK_MARGIN``), so that no ECO is needed for hold.
+
+ECO routed path, padding tried (eco-pad)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An experiment outside make, on closure-2's build at the content of f2d6548:
+``flow/eco.tcl`` with its swap path skipped, a hold margin of 10 ps, and
+``set_placement_padding -left 1 -right 1`` on every added or resized cell
+before ``detailed_placement``, on 6 threads. From its log::
+
+   [INFO RSZ-0051] Resized 1 instances: 0 up, 0 up match, 0 down, 1 VT
+   [INFO RSZ-0032] Inserted 52 hold buffers.
+   ECO: 53 cells added or resized
+   ECO: wires of 0 more nets removed, and of 0 nets of listed pins
+   [INFO DRT-0267] cpu time = 01:20:00, elapsed time = 00:13:30   (pin access)
+       Completing 30% with 237 violations.
+   [ERROR DRT-1231] Pin u_apb_bridge.reg_write_data\[9\]$_DFFE_PP_/SE does not have access point
+
+What it decided:
+
+- Padding does not help. The pin without access is the one of try 1 above,
+  and the flop lies at (54.6, 132.0) um; 51 of the 52 hold buffers lie at x =
+  179.7 to 184.0 um beside the output FIFO, and the last at (140.7, 67.0) um.
+  No cell that the ECO added or resized is near the failing pin, so the
+  failure comes from the ECO session's pin access on the routed database
+  itself, not from a new neighbour. The explanation above (a new buffer
+  covering a flop's access points) is ruled out for this pin.
+- The nets of the changed cells had already lost their wires inside
+  ``repair_timing`` ("0 more nets removed"), as in the swap path.
+- Pin access alone took 13.5 minutes on 6 threads, and the first pass ran
+  over the whole die at 23.6 GB.
+
+The routed path stays open; the next step would be to list every pin
+without access from one pin-access run and route their nets again together,
+or to route every net again from its guides.
 
 Sign-off of the final stage
 ---------------------------

@@ -157,8 +157,11 @@ check reports.
 - The ECO stage's routed path, for misses that need new cells, did not end in
   closure-2: its detailed route visited the whole die in every pass, the
   violations fell only from 752 to 658 in a pass, and two scan-enable pins of
-  untouched flops lost their access points (DRT-1231). Not yet diagnosed
-  further; the swap path served this run (`runs/closure2.rst`).
+  untouched flops lost their access points (DRT-1231). A try with padding
+  around every new cell (`eco-pad`) failed on the same pin, whose flop lies
+  far from every new cell, so the cause is the ECO session's pin access on
+  the routed database, not a new neighbour; not fixed. The swap path serves
+  where no new cell is needed (`runs/closure2.rst`).
 - The flow's own IR figure (6.76%) differs from sign-off's (1.30%): another
   corner, power, sources and layer resistance (`runs/closure1.rst`).
 - The planned size is corrected from about 50,000 to about 70,000 instances
