@@ -12,8 +12,8 @@ dstc,exceptions,24
 dstc,hold_slack_ns,0.005868
 dstc,max_delays_ns,10.941
 dstc,period_ns,0.941
-dstc,power_mw,67.2598
+dstc,power_mw,67.261
 dstc,setup_slack_ns,0.018264
 dstc,synth_cells,70384
 dstc,timed_endpoints,43705
-dstc,wire_length_um,420675
+dstc,wire_length_um,420745
