@@ -168,3 +168,13 @@ otherwise. Each run has a record beside this file.
      - 237 at 30% of the first pass
      - 52 hold buffers added
      - closure2.rst
+   * - closure-3
+     - d9378e2 pulled to f2d6548 during synthesis (make signoff SIGNOFF_RECORD=1, clean clone, empty build folder)
+     - GDS, ECO (one swap) and whole sign-off: SIGNOFF PASS, every own check passing
+     - +18.3 (sign-off, SS)
+     - 0
+     - +5.9 (sign-off, FF)
+     - 0
+     - 0; DRC deck 0 outside the stock classes
+     - 75,226 cells, 10,708 um2
+     - closure3.rst

@@ -1,13 +1,13 @@
-Cell-list audit of run closure-2-eco
-====================================
+Cell-list audit of run closure-3
+================================
 
 ``make audit`` (``scripts/cell_audit.py``), the ``cell_audit`` step of ``make
-signoff`` in run closure-2-eco, on the clone at commit e7a3d35. It reads every
+signoff`` in run closure-3, on the clean clone at commit f2d6548. It reads every
 netlist and database that the flow wrote (synthesis and each stage), the ECO
 stage's input copy and output (``eco/``), and the views' netlist. The report,
 as written::
 
-   Cell-list audit of commit e7a3d35
+   Cell-list audit of commit f2d6548
    Approved list: 418 of the kit's 636 cells; SLVT share at most 32% of cells
    Every cell is checked against the list; the counts leave out macros, taps, fillers and decaps.
    
