@@ -8,9 +8,10 @@ supplies, times it by its Liberty models and tests it through eight scan
 chains. What the ports do is specified in *Sakhalin-DSTC interface*. This page
 gives what the SoC top needs besides.
 
-Every figure here comes from run ``closure-2-eco`` (flow of dee7776, ECO and
-``make signoff`` at e7a3d35), whose views are the ones committed under
-``views/`` (see *Open items* for its verdict and what is not yet released).
+Every figure here comes from run ``closure-3`` (``make signoff`` on a clean
+clone, flow and ECO at f2d6548), which ended SIGNOFF PASS; its views equal
+the ones committed under ``views/`` (the sign-off command's ``rebuilt``
+check). Release 1.0 is named in the README with its commit.
 
 Views
 -----
@@ -51,8 +52,9 @@ The kit has one set of extraction rules, so both SPEF files hold the flow's one
 extraction. It leaves out via resistance, which the sign-off command's own
 extraction adds. The first line of the LEF and of each Liberty model names the
 script that wrote it, and the header of each model says which corner it is
-and that the SRAM arcs in it are estimates. The LEF and the two models of
-run closure-2-eco are committed under ``views/``. Every whole sign-off run
+and that the SRAM arcs in it are estimates. The LEF and the two models
+committed under ``views/`` were written from run closure-2-eco and equal
+those of run closure-3. Every whole sign-off run
 checks that they equal the ones it has just built, with Liberty figures
 allowed to differ by 1% or 0.5 ps.
 
@@ -282,7 +284,7 @@ The M9 straps run from y 2.151 to 136.089 and the M8 straps from x 3.996 to
 
 The static IR drop limit of 2% per rail covers the block and the SoC grid
 together, since their drops add. Fed at every M9 pin, the block itself used
-1.30% in closure-2-eco, at the workload run's power (67.3 mW at TT) with the
+1.30% in closure-3 (1.25% on VSS), at the workload run's power (67.26 mW at TT) with the
 SRAMs counted at 4 mW for each 256x256 and 1.5 mW for each other one. That
 leaves the SoC grid about 0.70% down to the block's pins.
 
@@ -291,7 +293,7 @@ Scan
 
 There are eight chains, each on one clock, and no chain crosses a domain. Flops
 are scan flops with only an inverted output, so a chain with an odd number of
-flops inverts the data. The lengths are from run closure-2, whose shift
+flops inverts the data. The lengths are from run closure-3 (the same as closure-2's), whose shift
 simulation passed on all eight chains from the final database (three runs of
 1,731 cycles at 10 ns).
 
@@ -382,12 +384,6 @@ Open items
 
 These items touch integration:
 
-- Run closure-2-eco is not signed off: the ECO's one cell swap left two nets of
-  the AES S-box logic without wires, so parasitics, LVS and routing fail on
-  them, and the GDS holds those two opens. The ECO stage is to be fixed and
-  run again before these views are used.
-- Release 1.0 is not made: the release run of the sign-off command has not
-  been run on these views.
 - Hold keeps 5.9 ps of room at FF inside the block. The sign-off command's
   notes (*closing*, asap7 at 20,000 cells and more) report hold inside a block
   4 to 6 ps worse in flat timing at a top than in the block alone, so that

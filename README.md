@@ -6,53 +6,58 @@ framer, RS(248,216) decoder, XGEM delineator, Port-ID filter, AES-128 CTR, and
 OpenROAD-flow-scripts on ASAP7, on an approved cell list, at 941 ps, with nine
 SRAM macros, as one flat level `dstc`.
 
-![routed layout, run closure-2-eco](runs/closure2_eco_routed.png)
+![routed layout, run closure-3](runs/closure3_routed.png)
 
-**Status: not signed off.** `make signoff` on the ECO's database ended SIGNOFF
-FAIL in run `closure-2-eco`: the ECO repaired the one setup miss of the routed database
-(-3.7 to +18.3 ps) by swapping one buffer to SLVT, but the swap removed the
-wires of that buffer's two nets, so parasitics, LVS and routing each reported
-those two nets. Every other check of the sign-off command and every own check
-passed. The ECO's swap path now applies its swaps by odb in a session of its
-own and checks every swapped cell's wires (commit f2d6548); on closure-2's
-build, sign-off's parasitics, LVS, routing, slack, electrical and equiv
-checks then pass (run `closure-2-swap`, a partial run, which signs nothing
-off). The whole run on a clean clone at that commit, `closure-3`, is under
-way. Release 1.0 is not made. What stays open is listed under *Open items*.
+**Status: signed off.** `make signoff` on a clean clone with an empty build
+folder (run `closure-3`, flow and ECO at commit f2d6548) ends, in the
+sign-off command's words:
+
+    SIGNOFF PASS dstc: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+and every own check of `make signoff` passes (`make signoff: 9 passed, 0 open,
+0 failed`). Its figures are recorded in `runs/signoff.csv` (commit 1b437d1).
+The release run, `signoff run signoff/dstc.toml --release` at 1b437d1 on that
+build, is given under *Release 1.0*. `signoff/pending` keeps one own row, the
+decoder-rate run at `CHIEN_PAR` = 2, which is not part of `make signoff` (the
+design uses 3). What stays open is listed under *Open items*.
+
+## Release 1.0
+
+RELEASE_PENDING
 
 ## Targets against results
 
-Figures are from run `closure-2-eco`: the flow of commit dee7776 through its
-final stage on a clean clone, the ECO stage and `make signoff` at e7a3d35
-(`runs/closure2.rst`, `runs/closure2_eco.rst`). The sign-off command judges
-the limits; the figures are its own unless the row says otherwise.
+Figures are from run `closure-3`: `make signoff SIGNOFF_RECORD=1` on a clean
+clone, flow and ECO at commit f2d6548, sign-off figures recorded at 1b437d1
+(`runs/closure3.rst`). The sign-off command judges the limits; the figures
+are its own unless the row says otherwise.
 
 | target | limit | result | run |
 |---|---|---|---|
-| parasitics | every loaded net extracted | 2 of 75,340 nets without parasitics, the same two; open | closure-2-eco |
-| core clock setup, routed, extracted | slack >= 0 at SS, TT, FF | +18.3 ps SS, +157.1 ps TT, +229.1 ps FF (function mode) | closure-2-eco |
-| hold, both modes | slack >= 0 at SS, TT, FF | +24.4 ps SS, +14.3 ps TT, +5.9 ps FF | closure-2-eco |
-| port registers from the mean clock arrival (core_clk) | 5% of the period, 47.05 ps | 15.0 ps SS | closure-2-eco |
-| clock slew | 60 ps | 38.0 ps | closure-2-eco |
-| core_clk spread over all registers | none (60 ps aimed at) | 88.3 ps SS | closure-2-eco |
-| data slew and fanout | Liberty's limits | electrical passes | closure-2-eco |
-| routing and DRC | no router violation or open; DRC beyond a stock block's classes | 0 router violations, but 2 nets open (no wires after the ECO's swap); open. DRC 0 outside the stock classes | closure-2-eco |
-| LVS | clean | 2 nets open, the same two; open (closure-2's final stage passed) | closure-2-eco |
-| static IR drop | 2% per rail | 1.30% (9.13 mV) | closure-2-eco |
-| power, workload run, TT | reported | 67.3 mW, of which the SRAMs 48.3 | closure-2-eco |
-| SLVT share | at most 32% | 27.4% after synthesis, 18.9% final (`runs/cell_audit.rst`) | closure-2-eco |
-| cells outside the approved list | none in any netlist | none in 27 netlists and databases (`runs/cell_audit.rst`) | closure-2-eco |
-| size | planned about 50,000; ceiling 100,000 | 70,384 after synthesis, 75,226 placed and routed | closure-2-eco |
-| outline | 1.5:1, 56% starting utilization; die at most 28,666 um2 | die 207.36 x 138.24 um (28,665.4 um2), 56.0% at the floorplan | closure-2-eco |
-| scan | eight chains, shift through every chain | 10,223 flops in 8 chains; shift simulation passes on the final database (own check) | closure-2-eco |
-| RTL matches the final netlist | rtl check, equiv, gatesim | all three pass | closure-2-eco |
-| lost XGEM frames, sustained run | 0 | 0 | closure-2-eco |
-| sustained run length | at least 40,000 core cycles | 42,848 | closure-2-eco |
-| codeword interval, decoder rate | at most 124 cycles | 124 | closure-2-eco |
-| correction latency | at most 64 cycles | 56 | closure-2-eco |
-| keystream interval | at most 15 cycles | 11 | closure-2-eco |
-| coverage | 90% of lines and branches | 99.77% lines, 99.52% branches | closure-2-eco |
-| mutants caught | 85% of 30, 70% of 20 in control | 90% of 30, 85% of 20 | closure-2-eco |
+| parasitics | every loaded net extracted | passes at SS, TT and FF | closure-3 |
+| core clock setup, routed, extracted | slack >= 0 at SS, TT, FF | +18.3 ps SS, +157.1 ps TT, +229.7 ps FF (function mode) | closure-3 |
+| hold, both modes | slack >= 0 at SS, TT, FF | +24.4 ps SS, +14.3 ps TT, +5.9 ps FF | closure-3 |
+| port registers from the mean clock arrival (core_clk) | 5% of the period, 47.05 ps | 15.0 ps SS | closure-3 |
+| clock slew | 60 ps | 38.0 ps | closure-3 |
+| core_clk spread over all registers | none (60 ps aimed at) | 88.3 ps SS | closure-3 |
+| data slew and capacitance | Liberty's limits (320 ps) | 236.8 ps worst at SS; electrical passes | closure-3 |
+| routing and DRC | no router violation or open; DRC beyond a stock block's classes | 0 violations, 0 of 75,351 nets open, 0 shorts; DRC 0 outside the stock classes | closure-3 |
+| LVS | clean | passes (7 of 7 items) | closure-3 |
+| static IR drop | 2% per rail | 1.30% VDD (9.13 mV), 1.25% VSS | closure-3 |
+| power, workload run, TT | reported | 67.26 mW, of which the SRAMs 48.30 | closure-3 |
+| SLVT share | at most 32% | 27.4% after synthesis, 18.9% final (`runs/cell_audit.rst`) | closure-3 |
+| cells outside the approved list | none in any netlist | none in 27 netlists and databases (`runs/cell_audit.rst`) | closure-3 |
+| size | planned about 50,000; ceiling 100,000 | 70,384 after synthesis, 75,226 placed and routed; 64,134 by sign-off's size count (buffers and ties aside) | closure-3 |
+| outline | 1.5:1, 56% starting utilization; die at most 28,666 um2 | die 207.36 x 138.24 um (28,665.4 um2), 56.0% at the floorplan | closure-3 |
+| scan | eight chains, shift through every chain | 10,223 flops in 8 chains; shift simulation passes on the final database (own check) | closure-3 |
+| RTL matches the final netlist | rtl check, equiv, gatesim | all three pass | closure-3 |
+| lost XGEM frames, sustained run | 0 | 0 | closure-3 |
+| sustained run length | at least 40,000 core cycles | 42,848 | closure-3 |
+| codeword interval, decoder rate | at most 124 cycles | 124 | closure-3 |
+| correction latency | at most 64 cycles | 56 | closure-3 |
+| keystream interval | at most 15 cycles | 11 | closure-3 |
+| coverage | 90% of lines and branches | 99.77% lines (1,769 of 1,773), 99.52% branches (835 of 839) | closure-3 |
+| mutants caught | 85% of 30, 70% of 20 in control | 90% of 30 (27 caught, 2 proved equivalent, 1 set aside), 85% of 20 | closure-3 |
 
 The bench figures are measured at the ports as `doc/verification.rst` defines
 them. `CHIEN_PAR` is 3 (see `runs/chien_par.rst`).
@@ -124,18 +129,11 @@ the ones just built. `doc/integration.rst` is what chip integration needs.
 Each item gives its figure and cause; `signoff/pending` lists those that a
 check reports.
 
-- The ECO's swap path: the one cell swap of closure-2-eco removed the wires
-  of the swapped buffer's two nets (`net6110` and `net6111` of
-  `u_aes_ctr/u_cipher/u_round.g_sbox[4].u_sbox`), so sign-off's parasitics,
-  LVS and routing checks failed on them (`runs/closure2_eco.rst`). Fixed at
-  f2d6548: `flow/eco.tcl` only chooses the swaps, and `flow/eco_swap.tcl`
-  applies them by odb and fails if a swapped cell's net has no wire. The
-  partial run `closure-2-swap` passes those checks; the whole run
-  `closure-3` has not yet ended.
-- Release 1.0 is not made: the release bars allow nothing open. The release
-  run (`signoff run --release`) also refuses to record, so it must follow a
-  whole run whose record is committed. The committed views, the audit table
-  and the integration notes are in.
+- The ECO's swap path of closure-2-eco removed the wires of the swapped
+  buffer's two nets; fixed at f2d6548 (`flow/eco.tcl` only chooses the
+  swaps, `flow/eco_swap.tcl` applies them by odb and fails if a swapped
+  cell's net has no wire). closure-3 passes with it (`runs/closure2_eco.rst`,
+  `runs/closure3.rst`).
 - At `CHIEN_PAR` = 2 the top-level decoder-rate run gives a codeword interval
   of 127 cycles and a correction latency of 104 (`make chien-par`), against
   124 and 64, although the requirement accepts 2 with the same throughput.
@@ -153,7 +151,8 @@ check reports.
   comes from the clock gates that no balancing move brought nearer
   (`runs/closure_cts.rst`).
 - Hold keeps 5.9 ps of room at FF in sign-off (shift and function mode), from
-  the flow's 15 ps margin before routing.
+  the flow's 15 ps margin before routing. A top that reads the block's views
+  should allow for it.
 - The ECO stage's routed path, for misses that need new cells, did not end in
   closure-2: its detailed route visited the whole die in every pass, the
   violations fell only from 752 to 658 in a pass, and two scan-enable pins of
