@@ -23,7 +23,9 @@ design uses 3). What stays open is listed under *Open items*.
 
 ## Release 1.0
 
-RELEASE_PENDING
+The release run, `signoff run signoff/dstc.toml --release` at 1b437d1 on the
+build of closure-3, had not ended at this commit; its verdict follows here
+once it has.
 
 ## Targets against results
 
