@@ -178,3 +178,13 @@ otherwise. Each run has a record beside this file.
      - 0; DRC deck 0 outside the stock classes
      - 75,226 cells, 10,708 um2
      - closure3.rst
+   * - release-1.0
+     - 1b437d1 (signoff run --release on closure-3's build)
+     - release run of the sign-off command: SIGNOFF PASS, record within 2%
+     - +18.3 (sign-off, SS)
+     - 0
+     - +5.9 (sign-off, FF)
+     - 0
+     - 0; DRC deck 0 outside the stock classes
+     - 75,226 cells, 10,708 um2
+     - release_1_0.rst
