@@ -407,7 +407,11 @@ constraints read against the routed tree. Where hold needs no repair (the
 ECO's hold margin is 0: the room comes from the flow's 15 ps before routing),
 setup is repaired by swapping cells for others of the same footprint, so no
 wire changes and the routed database goes to the final report and GDS as it
-is. Otherwise the ECO adds and resizes cells, legalizes only those, removes
+is. ``repair_timing`` only chooses those swaps: made inside it, a swap left
+the swapped cell's nets without wires (run closure-2-eco). ``flow/eco.tcl``
+writes them to a list, and ``flow/eco_swap.tcl`` applies them to the routed
+database by odb in a session of its own and fails if any net of a swapped
+cell has no wire (run closure-3). Otherwise the ECO adds and resizes cells, legalizes only those, removes
 the wires of every changed net and routes them again incrementally, and
 ``flow/eco_run.sh`` tries again with the nets of pins that the router found
 without an access point (DRT-1231). The ECO's output is the database that
