@@ -188,3 +188,13 @@ otherwise. Each run has a record beside this file.
      - 0; DRC deck 0 outside the stock classes
      - 75,226 cells, 10,708 um2
      - release_1_0.rst
+   * - ci-3
+     - 2af875e (.ci/run, clean clone)
+     - global placement and its checks, in 32.4 minutes of CI
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ci.rst

@@ -114,3 +114,28 @@ then its checks) is the whole of it; the source lane ended after 10.6 minutes.
 ``chien-par`` is open because the run at ``CHIEN_PAR`` 2 misses its figures and
 is listed in ``signoff/pending``. The 20-minute target stays open, for the
 cause given above.
+
+Run ci-3: CI on the release's successor commit
+----------------------------------------------
+
+``.ci/run`` on a clean clone of 2af875e, with ``build/`` linked to an empty
+folder, an empty ``HOME`` and the default thread counts, with no other run on
+the machine. From its log::
+
+   cases          passed     10 s
+   chien-par      open       55 s
+   early          passed    134 s
+   four_state     passed      7 s
+   global_place   passed   1808 s
+   model          passed      1 s
+   place          passed    138 s
+   signoff_quick  passed    452 s
+   unit           passed    256 s
+   ci: 8 passed, 1 open (signoff/pending), 0 failed, 1946 s
+
+   real	32m26.137s
+
+CI took 32.4 minutes, against 28.4 in ci-2: the flow lane's synthesis,
+floorplan and global placement took 30.1 minutes here against 26.5 there, on
+the same flow inputs. The cause of the difference was not looked into. The
+20-minute target stays open.

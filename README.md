@@ -98,8 +98,8 @@ top-level decoder-rate run at `CHIEN_PAR` 2 and 6 (`make chien-par`). The flow
 lane builds the flow through global placement and then runs its checks
 (`make ci-place`) beside `signoff run --early` on the placed database. A step
 that fails and is listed under its own name in `signoff/pending` is reported as
-open and does not fail CI; every other failure does. CI takes 28.4 minutes
-on a clean clone (run `ci-2`, `runs/ci.rst`), against a target of 20.
+open and does not fail CI; every other failure does. CI took 32.4 minutes
+on a clean clone of 2af875e (run `ci-3`; 28.4 in `ci-2`, `runs/ci.rst`), against a target of 20.
 
 `make signoff` rebuilds the level to GDS, runs the ECO stage on the routed
 database (`make flow-eco`: the last timing misses repaired on the extracted
@@ -162,7 +162,7 @@ check reports.
   codeword has entered, so the next codeword's first frame waits. The design
   uses 3 (`runs/chien_par.rst`); the row `chien-par` in `signoff/pending`
   keeps CI's run at 2 open.
-- CI takes 28.4 minutes against a target of 20: the flow lane (synthesis,
+- CI takes 28.4 to 32.4 minutes (runs ci-2, ci-3) against a target of 20: the flow lane (synthesis,
   floorplan and global placement, whose timing- and routability-driven
   iterations alone take about 25 minutes) is the whole of it (`runs/ci.rst`).
 - The `core_clk` spread over all registers is 88.3 ps at SS, against the
