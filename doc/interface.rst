@@ -173,7 +173,8 @@ Registers
 
 APB addresses are byte addresses; every register is 32 bits and word aligned.
 An unmapped address reads zero and its write is ignored, with ``apb_slverr`` low.
-Counters are 32 bits, wrap, and clear on core reset only.
+Counters are 32 bits and wrap. They clear on core reset and, one by one, through
+``COUNTER_CLEAR``.
 
 ======  ==================  ====  ==========  ==========================================
 offset  name                type  reset       meaning
@@ -192,6 +193,8 @@ offset  name                type  reset       meaning
                                               [2] PLOAM received, [3] frame dropped or truncated,
                                               [4] BWmap or PLOAM dropped
 0x024   IRQ_ENABLE          RW    0           same bits; ``irq`` = OR of enabled status bits
+0x03C   COUNTER_CLEAR       WO    0           [12:0] a one clears the counter at 0x040 + 4n in
+                                              one core cycle; other bits are ignored
 0x040   CW_CORRECTED        RO    0           codewords with at least one corrected symbol
 0x044   CW_UNCORRECTABLE    RO    0           codewords that failed
 0x048   SYMBOLS_CORRECTED   RO    0           corrected symbols
@@ -267,6 +270,11 @@ follows.
    * - ``IRQ_STATUS``
      - An event in the same cycle as a write of one to its bit wins, so the
        bit stays set.
+   * - Counters
+     - An event in the core cycle of a ``COUNTER_CLEAR`` write is counted
+       after the clear, so a cleared counter then reads that event's increment
+       (1, or the codeword's corrected symbols for ``SYMBOLS_CORRECTED``). No
+       event is lost.
 
 Resets
 ------

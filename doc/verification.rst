@@ -199,6 +199,49 @@ low, the write in reset is answered and taken ("apb_ready while presetn is low",
 "IRQ_ENABLE reads 0000001f after presetn alone, expected the old value
 00000004").
 
+Counter clear
+-------------
+
+``COUNTER_CLEAR`` clears the counters of its one bits, and an event in the cycle
+of the clear is counted after it (*Sakhalin-DSTC interface*, *Registers* and
+*Shared resources*). The model applies the same rule, and the counter_clear run
+(``+test=counter_clear``) checks it at the ports: every counter non-zero and then
+cleared by halves, a write of zero, counters that keep counting beside cleared
+ones, a clear one core cycle before, in and after the count of a corrected
+codeword, a clear during sustained corrections, and clears during and in the
+first ``pclk`` cycle after a core reset. The testbench's own document gives the
+sequence (*Top-level testbench*, *Runs*), with the way the bench places a clear
+in the cycle of a count without seeing inside ``dstc``.
+
+The run was seen to fail on scratch copies of ``rtl/regfile.sv`` under
+``build/``, and passes on the RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - copy
+     - first error
+   * - the clear wins over the event of its cycle
+     - "CW_CORRECTED and SYMBOLS_CORRECTED read 0 and 0 after a clear 0
+       cycle(s) from the count of codeword 378, expected 1 and 9"
+   * - the clear ignored
+     - "counter 040 reads 111 after a clear of 1555, expected 0"
+   * - bit n + 1 clears counter n
+     - "counter 040 reads 111 after a clear of 1555, expected 0", then
+       "counter 044 reads 0 after a clear of 1555, expected 1"
+   * - the bench's ``CLEAR_ALIGNMENT`` one less (113), on the RTL
+     - "... read 1 and 14 after a clear 1 cycle(s) from the count of codeword
+       382, expected 0 and 0"
+   * - ``CLEAR_ALIGNMENT`` one more (115), on the RTL
+     - "... read 0 and 0 after a clear 0 cycle(s) from the count of codeword
+       378, expected 1 and 9"
+
+In ``scripts/run_bench.sh`` on the patched RTL the counter_clear run simulates
+for about 3 s, and the twelve runs of ``design.json`` together for about 20 s.
+The coverage figures below were measured before this run was added, and the
+sign-off command was not run on it.
+
 Project checks
 --------------
 
@@ -213,8 +256,10 @@ seen to fail once on a bad input, made in a scratch copy under ``build/``.
      - what it holds
      - bad input that made it fail
    * - ``model/selftest.py``
-     - the model against FIPS-197 vectors, the code generators, round trips
-     - one byte of the C.1 expected value changed
+     - the model against FIPS-197 vectors, the code generators, round trips,
+       the counter clear rule
+     - one byte of the C.1 expected value changed; a clear that wins over the
+       event of its cycle; bit n + 1 clearing counter n
    * - ``model/generate.py`` (its own check)
      - the model's receive path returns what was built
      - one more bit flipped in a codeword that already had 16 errors
