@@ -417,6 +417,67 @@ the wires of every changed net and routes them again incrementally, and
 without an access point (DRT-1231). The ECO's output is the database that
 sign-off, the views and the project's own checks read.
 
+Release 1.1 ECO
+---------------
+
+Release 1.1 adds ``COUNTER_CLEAR`` (*Sakhalin-DSTC interface*, *Registers*)
+as a functional ECO on release 1.0's signed-off database, the swap path's
+output, the way a late change is made before tape-out. Release 1.0's
+``rtl/`` and ``tb/`` stay as they are, and so do the scripts that build its
+database. The change to RTL, model, cases and testbench is
+``eco/release_1_1.patch``, which ``make release11-sources`` applies to a copy
+in ``build/eco/src``. The patched RTL is synthesised by release 1.0's script
+and settings (``make release11-synth``), and that netlist is what the
+sign-off command's ``equiv`` compares the ECO's netlist with.
+
+In the RTL the change is one term: a counter whose clear bit is one adds its
+increment to zero instead of to its value. The ECO makes the same change by
+query in release 1.0's netlist (``flow/release11_edit.tcl``). It finds the
+416 counter flops of the register file and the bridge's request, write,
+address and write-data flops, decodes a write to 0x03C from the latter, and
+puts an OR gate between each counter flop's QN and the counter's own
+next-state logic, so that a clearing counter enters that logic as zero. Gates
+of that logic that also feed the read data are cloned, because the read data
+must still see the counter. The query counts 94 of them in release 1.0's
+netlist. No flop is added, so scan keeps its chains; the new logic lies
+between scan flops of the chains and is tested by capture through them.
+
+The new cells are legalised with release 1.0's cells locked, in sites that
+only fill held. All fill is taken out for that and placed again by the same
+command as in the flow, which names fill by row and site, so that fill comes
+back under its own name and place wherever no new cell stands. Only the
+changed nets are routed, in a window of the die (``flow/eco_route.tcl``, run
+``release11``), since a routed ECO on the whole database did not converge
+(run closure-2-eco). The run record of ``release11`` gives the cause and the
+fix.
+
+The ECO's sign-off configuration, ``signoff/dstc_release11.toml``, keeps
+ports, pins, pin order, outline, placement and clock tree of release 1.0's
+database, and bounds the ECO's size by these goals:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - figure
+     - bound
+     - derivation
+   * - ``cells_moved``
+     - 0
+     - no cell of release 1.0 moves; the new cells take sites of fill only
+   * - ``cells_added``
+     - 550
+     - 4 decode terms, their AND and its inverse (6), one clear gate per
+       counter (13), one OR gate per counter bit (416) and the 94 shared gates
+       cloned make 529; 21 more (4%) leave room for buffers that a repair of
+       the new nets may need
+   * - ``nets_rerouted``
+     - 1,600
+     - the edit changes 1,066 nets (529 new, the rest the counter values and
+       the nets that lost or gained a load). Nets whose wires on M1 or M2
+       cross a new cell's pins are routed with them: 406 beside 858 changed
+       nets (47%) on a test change of the same kind, which gives about 1,570
+
 Levels
 ------
 

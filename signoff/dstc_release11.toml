@@ -26,11 +26,11 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 700
+max = 550
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1500
+max = 1600
 
 # Release 1.1's hand-off views, compared with the ones that make views has
 # just built from the ECO's database
