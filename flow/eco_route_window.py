@@ -50,25 +50,6 @@ die = [area.xMin(), area.yMin(), area.xMax(), area.yMax()]
 window = [max(die[0], window[0] - margin), max(die[1], window[1] - margin),
           min(die[2], window[2] + margin), min(die[3], window[3] + margin)]
 
-# Cells of the window
-# A cell that crosses the window's edge stays whole, and the window grows to
-# hold it, so that every kept pin and obstruction lies inside the new die.
-kept = 0
-removed = 0
-grown = list(window)
-for inst in list(block.getInsts()):
-    box = box_of(inst)
-    if overlaps(box, window):
-        grown = merge(grown, box)
-        inst.setPlacementStatus("FIRM")
-        kept += 1
-    else:
-        odb.dbInst_destroy(inst)
-        removed += 1
-window = grown
-print("ECO route window: (%d %d) (%d %d) nm, %d cells kept, %d removed"
-      % (window[0], window[1], window[2], window[3], kept, removed))
-
 # New cells
 # A cell whose every signal pin is on a changed net was added by the ECO. It
 # sits where only fill was, often under wires of other nets on M1 and M2 that
@@ -115,6 +96,47 @@ def wire_shapes(wire):
     return shapes
 
 
+# Released nets
+# A released net is routed again whole, so its pins outside the window join
+# the window: cut at the window's edge, its wire would leave them open.
+released = set()
+for net in block.getNets():
+    name = net.getName()
+    wire = net.getWire()
+    if name in changed or net.isSpecial() or wire is None:
+        continue
+    if any(shape[-1] <= 2 and covers_new_cell(shape[-2]) for shape in wire_shapes(wire)):
+        released.add(name)
+        for iterm in net.getITerms():
+            window = merge(window, box_of(iterm.getInst()))
+        for bterm in net.getBTerms():
+            window = merge(window, box_of(bterm))
+window = [max(die[0], window[0]), max(die[1], window[1]), min(die[2], window[2]), min(die[3], window[3])]
+
+# Cells of the window
+# A cell that crosses the window's edge stays whole, and the window grows to
+# hold it, so that every kept pin and obstruction lies inside the new die.
+kept = 0
+removed = 0
+grown = list(window)
+for inst in list(block.getInsts()):
+    box = box_of(inst)
+    if overlaps(box, window):
+        grown = merge(grown, box)
+        inst.setPlacementStatus("FIRM")
+        kept += 1
+    else:
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if net is not None and (net.getName() in changed or net.getName() in released):
+                raise SystemExit("ECO route window: %s of net %s lies outside the window"
+                                 % (inst.getName(), net.getName()))
+        odb.dbInst_destroy(inst)
+        removed += 1
+window = grown
+print("ECO route window: (%d %d) (%d %d) nm, %d cells kept, %d removed"
+      % (window[0], window[1], window[2], window[3], kept, removed))
+
 # Held nets
 # Every other net becomes special, its wires inside the window becoming
 # special wires, so that the detailed router keeps them as they are. Shapes
@@ -122,7 +144,6 @@ def wire_shapes(wire):
 # checked there.
 held = 0
 dropped = 0
-released = []
 for net in list(block.getNets()):
     name = net.getName()
     if name in changed or net.isSpecial():
@@ -133,9 +154,8 @@ for net in list(block.getNets()):
     if wire is not None:
         shapes = [shape for shape in wire_shapes(wire) if overlaps(shape[-2], window)]
     net.clearGuides()
-    if any(shape[-1] <= 2 and covers_new_cell(shape[-2]) for shape in shapes):
+    if name in released:
         odb.dbWire_destroy(wire)
-        released.append(name)
         continue
     if wire is not None:
         odb.dbWire_destroy(wire)

@@ -14,7 +14,101 @@ set stream [open $::env(RESULTS_DIR)/6_0_changed_nets.txt]
 set changed [split [string trim [read $stream]] "\n"]
 close $stream
 
-set routed [dstc_eco_route $changed $::env(NUM_CORES) $::env(REPORTS_DIR)/6_0_eco_route]
+# Router's rule check of a database around the change, one entry a violation
+# The box is the changed nets' cells and 10 um around them: on the whole die
+# the check ran out of memory.
+set check_box {}
+foreach name $changed {
+  foreach iterm [[$block findNet $name] getITerms] {
+    set box [[$iterm getInst] getBBox]
+    if {$check_box eq ""} {
+      set check_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } else {
+      lassign $check_box x0 y0 x1 y1
+      set check_box [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+        [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    }
+  }
+}
+set die [$block getDieArea]
+lassign $check_box x0 y0 x1 y1
+set check_box [list [expr {max([$die xMin], $x0 - 10000)}] [expr {max([$die yMin], $y0 - 10000)}] \
+  [expr {min([$die xMax], $x1 + 10000)}] [expr {min([$die yMax], $y1 + 10000)}]]
+
+proc rule_check {odb report} {
+  set script $::env(REPORTS_DIR)/6_0_rule_check.tcl
+  set stream [open $script w]
+  puts $stream "read_db $odb"
+  puts $stream "drt::check_drc -box {$::check_box} -output_file $report"
+  close $stream
+  exec openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit $script >& ${report}.log
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+
+  # Net names keep odb's escapes, so the sources are split as text, not as a list.
+  set entries {}
+  foreach {all type sources} [regexp -all -inline {violation type: ([^\n]*)\n\tsrcs: ([^\n]*)} $text] {
+    set nets {}
+    foreach source [regexp -all -inline {\S+} $sources] {
+      if {[string match net:* $source]} {
+        lappend nets [string range $source 4 end]
+      }
+    }
+    lappend entries [list $type $nets]
+  }
+  return $entries
+}
+
+# Routing rounds
+# In the window, nets that are not routed are special wiring, against which
+# the router misses some end-of-line and corner rules. The router's rule check
+# of the database around the change then finds them beside routed nets, and
+# each held net that such a finding names is routed in the next round.
+# Findings between held nets alone are release 1.0's and are left.
+set nets $changed
+for {set round 1} {1} {incr round} {
+  set routed [dstc_eco_route $nets $::env(NUM_CORES) $::env(REPORTS_DIR)/6_0_eco_route_$round]
+  orfs_write_db $::env(RESULTS_DIR)/6_0_routed_$round.odb
+  set found [rule_check $::env(RESULTS_DIR)/6_0_routed_$round.odb $::env(REPORTS_DIR)/6_0_rule_check_$round.rpt]
+  set routed_names [dict create]
+  foreach name $routed {
+    dict set routed_names $name 1
+  }
+  set beside 0
+  set held_only 0
+  set released {}
+  foreach entry $found {
+    set held {}
+    foreach name [lindex $entry 1] {
+      if {![dict exists $routed_names $name]} {
+        lappend held $name
+      }
+    }
+    if {[llength $held] == [llength [lindex $entry 1]]} {
+      incr held_only
+      continue
+    }
+    incr beside
+    foreach name $held {
+      if {[$block findNet $name] eq "NULL"} {
+        error "ECO route: the rule check names net $name, which the database lacks"
+      }
+      if {[lsearch -exact $released $name] < 0} {
+        lappend released $name
+      }
+    }
+  }
+  puts "ECO route: round $round, [llength $routed] nets routed; rule check: $beside findings on routed nets,\
+    $held_only between held nets alone; [llength $released] held nets to route"
+  if {[llength $released] == 0} {
+    break
+  }
+  if {$round == 3} {
+    error "ECO route: rule findings still name held nets after three rounds"
+  }
+  set nets [concat $routed $released]
+}
 
 # Every net with two pins or more has wires
 set open_nets 0
