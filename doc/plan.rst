@@ -446,10 +446,13 @@ The new cells are legalised with release 1.0's cells locked, in sites that
 only fill held. All fill is taken out for that and placed again by the same
 command as in the flow, which names fill by row and site, so that fill comes
 back under its own name and place wherever no new cell stands. Only the
-changed nets are routed, in a window of the die (``flow/eco_route.tcl``, run
-``release11``), since a routed ECO on the whole database did not converge
-(run closure-2-eco). The run record of ``release11`` gives the cause and the
-fix.
+changed nets are routed, in a window of the die (``flow/eco_route.tcl``),
+since a routed ECO on the whole database did not converge (run
+closure-2-eco). In the window, nets that are not routed are special wiring,
+against which the router misses some spacing rules, so a rule check of the
+database around the change names the held nets beside routed ones, and a
+second round routes them too. The run record of release 1.1 gives the cause,
+the fix and what is left.
 
 The ECO's sign-off configuration, ``signoff/dstc_release11.toml``, keeps
 ports, pins, pin order, outline, placement and clock tree of release 1.0's
@@ -472,11 +475,15 @@ database, and bounds the ECO's size by these goals:
        cloned make 529; 21 more (4%) leave room for buffers that a repair of
        the new nets may need
    * - ``nets_rerouted``
-     - 1,600
+     - 1,800
      - the edit changes 1,066 nets (529 new, the rest the counter values and
        the nets that lost or gained a load). Nets whose wires on M1 or M2
        cross a new cell's pins are routed with them: 406 beside 858 changed
-       nets (47%) on a test change of the same kind, which gives about 1,570
+       nets (47%) on a test change of the same kind, which gives about 1,570.
+       The second routing round routes again the held nets that the rule
+       check names beside routed ones, and the nets over cells whose every
+       net is then routed: 141 more in run ECO-6, about 1,710 in all. The
+       bound was 1,600 before the second round was added
 
 Levels
 ------

@@ -30,7 +30,7 @@ max = 550
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1600
+max = 1800
 
 # Release 1.1's hand-off views, compared with the ones that make views has
 # just built from the ECO's database
