@@ -198,3 +198,43 @@ otherwise. Each run has a record beside this file.
      - 
      - 
      - ci.rst
+   * - release11-func
+     - e0090ea (signoff run --only coverage,mutants, patched copy)
+     - release 1.1's sources: coverage and mutants pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - release11.rst
+   * - ECO-3
+     - 693abc4 (make release11; sign-off --only on its database)
+     - release 1.1's edit and one-round window route: net5503 open, 71 spacing violations in sign-off's routing check
+     - +7.2 (flow, SS)
+     - 0
+     - +5.9 (sign-off, FF)
+     - 0
+     - drc passes; routing fails
+     - 75,755 cells
+     - release11.rst
+   * - ECO-6
+     - b1d0f00 (make release11)
+     - three routing rounds, not converging; the stage stopped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - release11.rst
+   * - ci-4
+     - b1d0f00 (.ci/run, clean clone)
+     - CI with release 1.1's step: 9 passed, chien-par open, in 28.6 minutes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ci.rst

@@ -139,3 +139,20 @@ CI took 32.4 minutes, against 28.4 in ci-2: the flow lane's synthesis,
 floorplan and global placement took 30.1 minutes here against 26.5 there, on
 the same flow inputs. The cause of the difference was not looked into. The
 20-minute target stays open.
+
+Run ci-4: CI with release 1.1's step
+------------------------------------
+
+``.ci/run`` on a clean clone of b1d0f00 with an empty build folder and an
+empty HOME, while release 1.1's ECO ran beside it on 8 threads. CI now also
+runs release 1.1's patched copy: its model self-test, its cases against the
+patched generator, and ``signoff run signoff/dstc_release11.toml --only
+lock,design,bench`` (12 runs). That step took 49 seconds in the source lane,
+which is not the longer lane.
+
+::
+
+   ci: 9 passed, 1 open (signoff/pending), 0 failed, 1715 s
+
+The open step is chien-par, as listed. CI took 28.6 minutes, of which global
+placement 26.6. The 20-minute target stays open.
