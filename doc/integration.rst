@@ -13,6 +13,32 @@ clone, flow and ECO at f2d6548), which ended SIGNOFF PASS; its views equal
 the ones committed under ``views/`` (the sign-off command's ``rebuilt``
 check). Release 1.0 is named in the README with its commit.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with one new register, ``COUNTER_CLEAR`` at
+0x03C (*Sakhalin-DSTC interface*, *Registers*), made by an ECO on release
+1.0's database. Ports, pins, outline, placement of every release 1.0 cell,
+the clock tree and the scan chains are those of release 1.0. The ECO adds
+529 cells in the register file and routes 1,534 nets again inside a window
+of the die (run ``signoff-r11``, *Sakhalin-DSTC design plan*, *Release 1.1
+ECO*). Its views are committed under ``views/release11/`` and are built by
+``make views`` into ``build/views/release11/``, beside release 1.0's.
+
+The SoC sees these changes:
+
+- A write of a one to bit n of ``COUNTER_CLEAR`` clears the counter at
+  0x040 + 4n. Software no longer needs a core reset, which also clears the
+  Port-ID table, to clear counters.
+- The Liberty models and the netlist of release 1.1 replace those of release
+  1.0. The LEF abstract is the same file, since pins and outline are kept.
+  The models have the same arcs, and their values move by up to 6.8 ps at
+  SS and 4.2 ps at FF (the largest of 1,091 value lists in each); which
+  rerouted nets move which arc was not traced.
+- Setup room inside the block at SS is smaller (+14.1 ps in the flow's final
+  report, against +18.3 in release 1.0), and hold room at FF is +5.9 ps, as
+  before. Sign-off's figures are in the README once its run has ended.
+
 Views
 -----
 

@@ -1,0 +1,234 @@
+Run release11: COUNTER_CLEAR as a functional ECO on release 1.0
+=================================================================
+
+Release 1.1 adds the ``COUNTER_CLEAR`` register by an ECO on release 1.0's
+signed-off database (``eco/6_final.odb`` of closure-3's build, the swap path's
+output). The change and its goals are derived in *Sakhalin-DSTC design
+plan*, *Release 1.1 ECO*. This record gives what the ECO changed, the timing
+before and after, the routing fix, and what failed on the way.
+
+What changed
+------------
+
+Run ECO-7 (``make release11``, route stage at e0f2836) made release 1.1's
+database, and ``make signoff`` at 810945e (run ``signoff-r11``) judged it.
+
+- 529 cells added, all in the register file's region (the picture marks
+  them): 6 decode gates, 13 clear gates, 416 OR gates, 94 clones of shared
+  gates. No cell of release 1.0 moved or was removed; 983 fill cells under
+  the new cells gave way.
+- 1,066 nets changed by the edit. With the nets released over new cells and
+  the second round, 1,675 nets were routed, and 1,642 of them differ in
+  routing from release 1.0's DEF; ``scripts/compare_routing.py`` found none
+  outside the routed list, and every other net keeps its wires.
+- No flop was added, so the scan chains are release 1.0's. The shift
+  simulation passed on release 1.1's database, and so did the four-state
+  reset run on the patched RTL, the cell audit of every netlist and
+  database, the floorplan check and the clock report.
+
+.. image:: release11_routed.png
+
+The flow's final report before and after (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup, release 1.0
+     - setup, release 1.1
+     - hold, release 1.0
+     - hold, release 1.1
+   * - SS
+     - +18.3
+     - +14.1
+     - +22.4
+     - +17.6
+   * - FF
+     - +229.2
+     - +231.0
+     - +5.9
+     - +5.9
+
+The sign-off command's figures at SS, TT and FF follow when run signoff-r11 has ended.
+
+Routing of the ECO: cause and fix
+---------------------------------
+
+The routed ECO of closure-2 (52 hold buffers) never ended. Its detailed route
+visited the whole die in every pass and stopped with DRT-1231 on scan-enable
+pins of flops far from any new cell. Its log shows why the passes were
+whole-die: release 1.0's database still holds the flow's 746,884 guides on
+75,340 of its 75,351 signal nets, so ``detailed_route`` took the ECO as a new
+routing job. It redid pin access on all 79,218 instances (13.5 minutes),
+track-assigned about 600,000 wires and laid workers over the whole
+363 x 242 gcell grid in each pass (16 to 26 minutes a pass, 23 GB)::
+
+   [INFO DRT-0157] Number of guides:     747117
+   [INFO DRT-0184] Done with 339228 vertical wires in 8 frboxes and 246424 horizontal wires in 5 frboxes.
+       Completing 30% with 237 violations.
+       elapsed time = 00:16:04, memory = 23310.33 (MB).
+   [ERROR DRT-1231] Pin u_apb_bridge.reg_write_data\[9\]$_DFFE_PP_/SE does not have access point
+
+Both failing pins (the second was ``u_aes_ctr/keystream_data[1][20]``) are the
+SE pin of SDFHx1_ASAP7_75t_L, a 1 um M2 bar with an M1 stub at each end. The
+database stores 124 access points along it, with the preferred one at the
+bar's left end. The routed wires of release 1.0 use the bar as a piece of
+wire: for the first pin they touch it at x 55.860 um, exactly on a gcell line
+(98 x 0.570 um), and in its middle, not at the preferred point. A worker that
+is handed such a pin through a kept wire, but holds none of the pin's access
+points inside its box, raises DRT-1231. A fresh ``pin_access`` on release
+1.0's database gave the same access points and preferred point as those
+stored, so the access points did not change. The failing worker box itself
+was not reconstructed, so this part of the cause is read from the router's
+rule and the pin's geometry. It follows that any pin of that shape on the die
+can fail once every worker of the die is rebuilt over kept wires, which is
+why listing the failing pin's net and trying again (``flow/eco_run.sh``) only
+moved the error to the next pin.
+
+The fix routes only the changed region (``flow/eco_route.tcl`` and
+``flow/eco_route_window.py``). The ECO's session writes its database and
+starts a second session, which keeps the cells within 4 um of the changed
+nets' pins and deletes the rest, makes every other net special with its wire
+shapes in the window as special wires, and disconnects those nets' pins so
+that they stay as obstructions. Nets whose M1 or M2 wires cover a new cell's
+pins are released and routed with the changed nets: without that, one M2
+wire over a new cell left a short that 64 passes did not clear. The window is
+then globally and detailed routed, and each routed net's wire is copied back
+into the ECO's database. The step fails on a violation left in the window, on
+a copy it can't make, and the stage fails if any net with two or more pins
+has no wire, or if a net outside the routed list differs in routing from
+release 1.0's DEF (``scripts/compare_routing.py``).
+
+The routing step on the test change (442 cells, 858 changed nets) and on
+the ECO itself, all on 8 threads or fewer:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - 
+     - closure-2 ECO, whole database
+     - window, test change
+     - window, ECO-7 (two rounds)
+   * - change
+     - 52 hold buffers, 1 resize
+     - 442 cells, 858 changed nets
+     - 529 cells, 1,066 changed nets
+   * - pin access
+     - 79,218 instances, 13.5 min
+     - 28,891 instances, 1.6 min
+     - the window's cells only
+   * - guides read
+     - 747,117
+     - 21,121
+     - about 24,000 a round
+   * - detailed routing
+     - DRT-1231 in pass 0 (16 to 23 min in), or in pass 2 after passes of
+       22 and 26 min
+     - 6.4 min, 0 violations in the window
+     - 0 violations in the window in each round
+   * - nets routed
+     - every net with guides
+     - 1,264 (858 changed, 406 released)
+     - 1,675: 1,066 changed and 468 released in round 1, 141 more in round 2
+   * - untouched nets' wires
+     - not reached
+     - 74,529 nets, all identical
+     - identical outside the routed list (``scripts/compare_routing.py``)
+   * - whole step
+     - over 60 min, failed
+     - 507 s
+     - about 31 min: windows of 577 and 672 s, a rule check after each round
+   * - peak memory
+     - 23 to 29 GB
+     - 5.4 GB
+     - about 8 GB
+
+The window router reports no violation, but a rule check of the whole
+database (``drt::check_drc`` around the change) finds violations between
+routed nets and held ones: the router reads held nets as special wiring and
+misses corner, end-of-line and metal spacing rules against them. Sign-off's
+routing check found 71 on ECO-3's database. Rounds that route the named held
+nets again reduce them and then stop converging:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - round
+     - nets routed
+     - findings on routed nets (router's check)
+     - held nets named
+   * - ECO-6
+     - 1
+     - 1,534
+     - 128
+     - 45
+   * - ECO-6
+     - 2
+     - 1,675
+     - 58
+     - 16
+   * - ECO-6
+     - 3
+     - 1,709
+     - 71
+     - 18
+
+The route stage keeps two rounds, and sign-off's routing check judges what
+the second leaves (``signoff/pending``, row ``dstc-release11:routing``).
+
+What failed on the way
+----------------------
+
+The ECO's own steps, in the order met:
+
+- The first edit stopped on two script faults (a variable used both as an
+  array and a scalar, and a method that odb's ITerm lacks), mended before any
+  database was written.
+- Fill put back under its old names before the filler ran again overlapped
+  the filler's new cells (DPL-0033). The filler names fill by row and site, so
+  the edit now takes all fill out and runs the filler once, which gives back
+  74,290 of release 1.0's 75,275 fill cells under the same name and place.
+- ``equiv`` and ``rtl`` could not read the first edited netlist: a new cell
+  and its output net had one name (``u_regfile/_3903__cleared``). New nets
+  now end in ``_net``. With that, both proved the edited database before it
+  was routed.
+- A ``[frozen]`` exception for fill matched no change, which fails: the
+  ``frozen`` check does not count fill, so the exception went.
+- ECO-1 placed the decode between the bridge and the counters. The address
+  flops' QN nets, which start the read multiplexer's paths, were routed again
+  with a longer wire (6.4 to 9.0 fF on ``reg_address[3]``), and setup at SS
+  fell from +18.3 to +6.9 ps in the flow's final report. ECO-2 put every
+  decode gate by the flops it reads, and the clear of each counter by the
+  write-data flop: setup came to +9.7 ps, but the clears released bridge
+  nets for rerouting, and one of them (QN of ``reg_write_data[26]``) came out
+  shorter, 7.3 to 2.9 fF, so hold at FF fell from +5.9 to +1.0 ps. ECO-3
+  keeps the decode by the bridge and puts each clear back by its counter:
+  +7.2 ps setup at SS and +5.9 ps hold at FF in the flow's final report.
+- On ECO-3's database sign-off found a scan-enable net (``net5503``) open:
+  it was released over a new cell, but 18 of its pins lay outside the window,
+  and its copied wire ended at the window's edge. Released nets now bring
+  their pins into the window, and the window session stops if a routed net
+  has a pin outside it (ECO-4: window 89 um wide, +4.9 ps setup at SS).
+- The same sign-off run found 71 spacing violations between routed and held
+  nets (routing check), with lvs and parasitics failing on ``net5503`` only;
+  drc, frozen, slack, clocks, electrical and placement passed.
+- ECO-5 added the routing rounds with a rule check of the whole die against
+  release 1.0's, which the kernel stopped for lack of memory; the check now
+  covers the change and 10 um around it. Its next try stopped on a net name
+  whose escapes the report parsing had dropped. ECO-6 ran three rounds, which
+  did not converge (table above), and stopped as the script then required.
+  ECO-7 runs two rounds and writes the second round's findings down.
+
+The routing step, on a test change of the same kind (442 cells by the
+counter flops, 858 changed nets), before it served the ECO:
+
+- With nets over new cells held, one M2 wire over a new cell left a short
+  that 64 passes did not clear (20 minutes).
+- The router crashed writing access points (``dbITerm::setAccessPoint``)
+  while pins of held nets stayed connected to them as special nets, so their
+  pins are disconnected in the window.
+- Copying the wires back failed on extension points and on patches, whose
+  rectangle odb can't hand to Tcl; the copy reads the patch offsets from the
+  wire's data.
