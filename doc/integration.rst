@@ -35,9 +35,11 @@ The SoC sees these changes:
   The models have the same arcs, and their values move by up to 6.8 ps at
   SS and 4.2 ps at FF (the largest of 1,091 value lists in each); which
   rerouted nets move which arc was not traced.
-- Setup room inside the block at SS is smaller (+14.1 ps in the flow's final
-  report, against +18.3 in release 1.0), and hold room at FF is +5.9 ps, as
-  before. Sign-off's figures are in the README once its run has ended.
+- Setup room inside the block at SS is smaller (+14.1 ps in sign-off, run
+  signoff-r11, against +18.3 in release 1.0), and hold room at FF is +5.9 ps,
+  as before.
+- Release 1.1 is not signed off: sign-off's drc and routing checks find
+  spacing misses near the change (README, *Release 1.1*).
 
 Views
 -----

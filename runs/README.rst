@@ -238,3 +238,13 @@ otherwise. Each run has a record beside this file.
      - 
      - 
      - ci.rst
+   * - signoff-r11
+     - 810945e (make signoff SIGNOFF_RECORD=1, closure-3's build; release 1.1 from ECO-7, route stage at e0f2836)
+     - both releases: dstc SIGNOFF PASS; dstc-release11 SIGNOFF FAIL (drc failed, routing open); every own check passing
+     - +14.1 (sign-off, SS, 1.1)
+     - 0
+     - +5.9 (sign-off, FF, 1.1)
+     - 0
+     - 1.1: 21 routing markers, 2 DRC markers (M4.S.2)
+     - 75,755 cells, 10,751 um2 (1.1)
+     - release11.rst

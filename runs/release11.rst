@@ -49,7 +49,61 @@ The flow's final report before and after (ps):
      - +5.9
      - +5.9
 
-The sign-off command's figures at SS, TT and FF follow when run signoff-r11 has ended.
+Sign-off run ``signoff-r11`` (``make signoff SIGNOFF_RECORD=1 JOBS=14`` at
+810945e, on the build folder of closure-3 with release 1.0's stages reused
+by their content hashes and release 1.1 built by ECO-7) ended::
+
+   SIGNOFF PASS dstc: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF FAIL dstc-release11 (not signed off): 28 passed; failed: drc; open: routing; not applicable: antenna, levels, faults, record
+   make signoff: 15 passed, 0 open, 1 failed
+
+Release 1.0's figures equal its record to the digit. For release 1.1 the
+``frozen`` check gives 529 cells added, 0 removed, 0 resized, 0 moved and
+1,634 nets rerouted, within the goals (550, 0, 1,800). ``routing`` is open as
+listed (21 markers, against 71 on ECO-3), and ``drc`` failed on 2 markers of
+M4.S.2 at 46.58, 88.76 um, the spot of one of those routing misses, which
+was not listed before the run. It is listed now with the same cause, so a
+new whole run would end SIGNOFF OPEN; that run was not made. Every own
+check of ``make signoff`` passed on both databases. Slack by sign-off (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup 1.0
+     - setup 1.1
+     - hold 1.0
+     - hold 1.1
+   * - function, SS
+     - +18.3
+     - +14.1
+     - +24.4
+     - +24.4
+   * - function, TT
+     - +157.1
+     - +157.1
+     - +14.3
+     - +14.3
+   * - function, FF
+     - +229.7
+     - +229.8
+     - +5.9
+     - +5.9
+   * - shift, SS
+     - +6232.0
+     - +6232.1
+     - +24.4
+     - +24.4
+   * - shift, FF
+     - +6436.9
+     - +6437.0
+     - +5.9
+     - +5.9
+
+Clock spread (88.3 to 88.4 ps), port skew (15.0 ps), clock slew (38.0 ps),
+IR drop (1.30%) and power (67.26 mW) are those of release 1.0 within 0.1.
+The release run of the command was not made for release 1.1, since its
+whole run did not pass.
 
 Routing of the ECO: cause and fix
 ---------------------------------

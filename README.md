@@ -8,7 +8,7 @@ SRAM macros, as one flat level `dstc`.
 
 ![routed layout, run closure-3](runs/closure3_routed.png)
 
-**Status: release 1.0 signed off; release 1.1 built, its sign-off run (`signoff-r11`, `make signoff` at 810945e) not yet ended.** Release 1.1 adds the `COUNTER_CLEAR`
+**Status: release 1.0 signed off; release 1.1 built, not signed off (drc and routing open, both listed in `signoff/pending`).** Release 1.1 adds the `COUNTER_CLEAR`
 register as a functional ECO on release 1.0's signed-off database (*Release
 1.1*). `make signoff` builds release 1.0 and signs it off as before, then
 builds the ECO and signs it off with its own configuration
@@ -48,12 +48,23 @@ Release 1.1's database is run ECO-7 (`make release11`, route stage at
 e0f2836): 529 cells added, none of release 1.0's moved, 1,675 nets routed in
 two rounds, 1,642 of them with routing that differs from release 1.0's DEF
 and none outside the routed list. The flow's final report reads +14.1 ps
-setup at SS and +5.9 ps hold at FF (release 1.0: +18.3 and +5.9). In `make
-signoff` at 810945e, every own check on release 1.1's database passed (scan
-shift, four-state on the patched RTL, cell audit, floorplan, clock report,
-layout picture). The sign-off command's verdicts for both configurations will
-be given here word for word when that run ends; `signoff/pending` lists
-release 1.1's `routing` as open (`runs/release11.rst`).
+setup at SS and +5.9 ps hold at FF (release 1.0: +18.3 and +5.9). `make signoff
+SIGNOFF_RECORD=1` at 810945e (run `signoff-r11`, release 1.0's stages reused
+from closure-3's build by content hash) ended, in the command's words:
+
+    SIGNOFF PASS dstc: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF FAIL dstc-release11 (not signed off): 28 passed; failed: drc; open: routing; not applicable: antenna, levels, faults, record
+    make signoff: 15 passed, 0 open, 1 failed
+
+Every own check passed on both databases. Release 1.1's routing (21 spacing
+markers) and drc (2 markers of M4.S.2 at the spot of one of them) come from
+the window route: held nets are special wiring there, against which the
+router misses spacing rules. Three attempts (the whole-database ECO of
+closure-2, the window of ECO-3, routing rounds in ECO-6 and ECO-7) did not
+close it, so both stay in `signoff/pending` with their figures and cause.
+The drc row was added after the run, so no whole run has yet ended OPEN,
+and release 1.1 has no release run. Figures are in `runs/release11.rst`;
+`runs/signoff.csv` holds both configurations' figures from signoff-r11.
 
 ## Release 1.0
 
@@ -224,7 +235,8 @@ check reports.
   cause of DRT-1231 is read from the router's rule and the pins' geometry;
   the failing worker itself was not rebuilt.
 - Release 1.1's setup room at SS is smaller than release 1.0's (flow report
-  +14.1 ps against +18.3 on ECO-7; +7.2 and +4.9 on ECO-3 and ECO-4): the
+  +14.1 ps against +18.3 on ECO-7, the same in sign-off; +7.2 and +4.9 on
+  ECO-3 and ECO-4): the
   changed nets are routed whole again, not given a branch, so the address
   flops' QN nets, which start the read multiplexer's paths, come out with
   other wires.
