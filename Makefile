@@ -145,6 +145,12 @@ DSTC_AUDIT_FILES ?= $(sort $(addprefix $(DSTC_AUDIT_RESULTS)/base/,1_2_yosys.v 6
 DSTC_AUDIT_RUN ?= commit $(shell git rev-parse --short HEAD)
 DSTC_AUDIT_REPORT ?= $(DSTC_ROOT)/build/audit/cell_audit.txt
 
+# The ECO's window route on the flow's own small design: fails if the router's
+# rule check finds a routed net beside a held one (scripts/eco_window_test)
+.PHONY: eco-window-test
+eco-window-test:
+	bash scripts/eco_window_test/run.sh $(DSTC_ROOT)/build/eco_window_test
+
 .PHONY: audit
 audit:
 	@mkdir -p $(dir $(DSTC_AUDIT_REPORT))

@@ -93,6 +93,37 @@ def wire_shapes(wire):
                 shapes.append(("via", via, point.x(), point.y(), box, via.getBottomLayer().getRoutingLevel()))
             else:
                 shapes.append(("rect", shape.getTechLayer(), box, shape.getTechLayer().getRoutingLevel()))
+    return shapes + patch_shapes(wire)
+
+
+# Patches (the router's RECT entries, mostly for minimum area) are not shapes
+# of dbWirePathItr, so they are decoded here: each is four offsets from the
+# path's last point, on the path's layer. Without them a held net's patch was
+# missing from the window, and the router laid routed wires too close to it
+# (corner, end-of-line and metal spacing found by the rule check afterwards).
+def patch_shapes(wire):
+    shapes = []
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    point = None
+    while True:
+        opcode = decoder.next()
+        if opcode == 12:
+            break
+        if opcode in (0, 1):
+            point = None
+        elif opcode == 4:
+            point = decoder.getPoint()[:2]
+        elif opcode == 5:
+            point = decoder.getPoint_ext()[:2]
+        elif opcode == 8:
+            if point is None:
+                raise SystemExit("ECO route window: patch without a point on net " + wire.getNet().getName())
+            layer = decoder.getLayer()
+            index = decoder.getJunctionId()
+            dx1, dy1, dx2, dy2 = [wire.getData(index + k) for k in range(4)]
+            box = [point[0] + dx1, point[1] + dy1, point[0] + dx2, point[1] + dy2]
+            shapes.append(("rect", layer, box, layer.getRoutingLevel()))
     return shapes
 
 

@@ -61,13 +61,15 @@ proc rule_check {odb report} {
 }
 
 # Routing rounds
-# In the window, nets that are not routed are special wiring, against which
-# the router misses some end-of-line and corner rules. The router's rule check
-# of the database around the change then finds them beside routed nets, and
-# each held net that such a finding names is routed in the second round.
-# Findings between held nets alone are release 1.0's and are left. More
-# rounds did not converge (45, 16, then 18 held nets named, run ECO-6), so
-# the second round's findings are written down for sign-off to judge.
+# In the window, nets that are not routed are special wiring. Up to run ECO-7
+# their patches (the router's RECT entries) were left out of it, so routed
+# wires came too close to them, and the rounds below, which route each held
+# net that a finding names again, did not converge (45, 16, then 18 held nets
+# named, run ECO-6). With the patches held too, a second round runs only if
+# the router's rule check of the database around the change still names a
+# held net beside a routed one. Findings between held nets alone are release
+# 1.0's and are left. The last round's findings are written down for
+# sign-off to judge.
 set nets $changed
 foreach round {1 2} {
   set routed [dstc_eco_route $nets $::env(NUM_CORES) $::env(REPORTS_DIR)/6_0_eco_route_$round]
@@ -104,6 +106,9 @@ foreach round {1 2} {
   puts "ECO route: round $round, [llength $routed] nets routed; rule check: [llength $beside] findings on routed nets,\
     $held_only between held nets alone; [llength $released] held nets named"
   set nets [concat $routed $released]
+  if {[llength $released] == 0} {
+    break
+  }
 }
 set stream [open $::env(RESULTS_DIR)/6_0_rule_findings.txt w]
 puts $stream "# router's rule check findings on routed nets after the last round: type, nets"

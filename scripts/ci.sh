@@ -48,6 +48,7 @@ source_lane() {
   step signoff_quick make quick JOBS="$CI_JOBS"
   step chien-par make chien-par CHIEN_PAR_VALUES="2 6"
   step release11 make release11-quick JOBS="$CI_JOBS"
+  step eco_window make eco-window-test
 }
 
 # flow through global placement, then its checks and signoff's early run side by side
