@@ -142,7 +142,10 @@ regenerates and compares the test cases, the unit benches, the four-state reset
 simulation, `signoff run --only lock,design,bench,coverage,mutants`, and the
 top-level decoder-rate run at `CHIEN_PAR` 2 and 6 (`make chien-par`), and
 release 1.1's patched copy of the sources: its model self-test and cases, and
-`signoff run signoff/dstc_release11.toml --only lock,design,bench`. The flow
+`signoff run signoff/dstc_release11.toml --only lock,design,bench`, and the
+test of the ECO's window route on the flow's own small design (`make
+eco-window-test`: gcd with 19 buffers added, routed in a window, and no
+finding of the router's rule check between a routed and a held net). The flow
 lane builds the flow through global placement and then runs its checks
 (`make ci-place`) beside `signoff run --early` on the placed database. A step
 that fails and is listed under its own name in `signoff/pending` is reported as
