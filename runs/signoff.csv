@@ -30,8 +30,8 @@ dstc-release11,exceptions,24
 dstc-release11,hold_slack_ns,0.005868
 dstc-release11,max_delays_ns,10.941
 dstc-release11,period_ns,0.941
-dstc-release11,power_mw,67.2639
-dstc-release11,setup_slack_ns,0.01408
+dstc-release11,power_mw,67.2634
+dstc-release11,setup_slack_ns,0.009224
 dstc-release11,synth_cells,70502
 dstc-release11,timed_endpoints,43705
-dstc-release11,wire_length_um,423246
+dstc-release11,wire_length_um,423257
