@@ -20,9 +20,9 @@ Release 1.1 is release 1.0 with one new register, ``COUNTER_CLEAR`` at
 0x03C (*Sakhalin-DSTC interface*, *Registers*), made by an ECO on release
 1.0's database. Ports, pins, outline, placement of every release 1.0 cell,
 the clock tree and the scan chains are those of release 1.0. The ECO adds
-529 cells in the register file and routes 1,534 nets again inside a window
-of the die (run ``signoff-r11``, *Sakhalin-DSTC design plan*, *Release 1.1
-ECO*). Its views are committed under ``views/release11/`` and are built by
+529 cells in the register file and routes 1,606 nets again inside a window
+of the die (run ECO-8, signed off by run ``signoff-r11-2``, *Sakhalin-DSTC
+design plan*, *Release 1.1 ECO*). Its views are committed under ``views/release11/`` and are built by
 ``make views`` into ``build/views/release11/``, beside release 1.0's.
 
 The SoC sees these changes:
@@ -32,14 +32,14 @@ The SoC sees these changes:
   Port-ID table, to clear counters.
 - The Liberty models and the netlist of release 1.1 replace those of release
   1.0. The LEF abstract is the same file, since pins and outline are kept.
-  The models have the same arcs, and their values move by up to 6.8 ps at
-  SS and 4.2 ps at FF (the largest of 1,091 value lists in each); which
-  rerouted nets move which arc was not traced.
-- Setup room inside the block at SS is smaller (+14.1 ps in sign-off, run
-  signoff-r11, against +18.3 in release 1.0), and hold room at FF is +5.9 ps,
-  as before.
-- Release 1.1 is not signed off: sign-off's drc and routing checks find
-  spacing misses near the change (README, *Release 1.1*).
+  The models have the same arcs, and their values move by up to 7.6 ps at
+  SS and 4.4 ps at FF (the largest change among 1,091 value lists in each;
+  about 600 lists change in each); which rerouted nets move which arc was
+  not traced.
+- Setup room inside the block at SS is smaller (+9.2 ps in sign-off, run
+  signoff-r11-2, against +18.3 in release 1.0), and hold room at FF is +5.9
+  ps, as before.
+- Release 1.1 is signed off (run signoff-r11-2, README, *Release 1.1*).
 
 Views
 -----

@@ -448,11 +448,11 @@ command as in the flow, which names fill by row and site, so that fill comes
 back under its own name and place wherever no new cell stands. Only the
 changed nets are routed, in a window of the die (``flow/eco_route.tcl``),
 since a routed ECO on the whole database did not converge (run
-closure-2-eco). In the window, nets that are not routed are special wiring,
-against which the router misses some spacing rules, so a rule check of the
-database around the change names the held nets beside routed ones, and a
-second round routes them too. The run record of release 1.1 gives the cause,
-the fix and what is left.
+closure-2-eco). In the window, nets that are not routed are held as
+special wiring with all their shapes, the router's patches included. A rule
+check of the database around the change then names any held net that still
+lies too close to a routed one, and a second round routes those too. The
+run record of release 1.1 gives the cause, the fix and what is left.
 
 The ECO's sign-off configuration, ``signoff/dstc_release11.toml``, keeps
 ports, pins, pin order, outline, placement and clock tree of release 1.0's
@@ -483,7 +483,9 @@ database, and bounds the ECO's size by these goals:
        The second routing round routes again the held nets that the rule
        check names beside routed ones, and the nets over cells whose every
        net is then routed: 141 more in run ECO-6, about 1,710 in all. The
-       bound was 1,600 before the second round was added
+       bound was 1,600 before the second round was added. With the held
+       nets' patches kept in the window (run ECO-8), the rule check named 2
+       held nets and the second round routed 72 more, 1,606 in all
 
 Levels
 ------

@@ -248,3 +248,43 @@ otherwise. Each run has a record beside this file.
      - 1.1: 21 routing markers, 2 DRC markers (M4.S.2)
      - 75,755 cells, 10,751 um2 (1.1)
      - release11.rst
+   * - eco-window-test
+     - 2f12284 (make eco-window-test; and with ECO-7's window script)
+     - gcd with 19 buffers, window route: 3 findings between routed and held nets with ECO-7's script, 0 with the patches held
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - release11.rst
+   * - ECO-8
+     - 2f12284 (make release11 on release 1.0 rebuilt from an empty build folder; signoff --only routing, drc at 992ff8c)
+     - release 1.1 with the held nets' patches: 2 held nets named after round 1, 0 after round 2; sign-off's routing and drc pass
+     - +9.2 (flow, SS)
+     - 0
+     - +5.9 (flow, FF)
+     - 0
+     - routing and drc pass
+     - 75,755 cells
+     - release11.rst
+   * - signoff-r11-2
+     - 992ff8c (make signoff SIGNOFF_RECORD=1 JOBS=14, on ECO-8's build)
+     - both releases: dstc SIGNOFF PASS, dstc-release11 SIGNOFF PASS; make signoff 16 passed, 0 open, 0 failed
+     - +9.2 (sign-off, SS, 1.1)
+     - 0
+     - +5.9 (sign-off, FF, 1.1)
+     - 0
+     - 1.1: routing 0 violations, 0 of 75,880 nets open; drc passes
+     - 75,755 cells, 10,751 um2 (1.1)
+     - release11.rst
+   * - release-1.1
+     - 473adc5 (signoff run signoff/dstc_release11.toml --release, on signoff-r11-2's build)
+     - release run of release 1.1: SIGNOFF PASS, record passes (20 of 20 items)
+     - +9.2 (sign-off, SS)
+     - 0
+     - +5.9 (sign-off, FF)
+     - 0
+     - routing and drc pass
+     - 75,755 cells, 10,751 um2
+     - release11.rst

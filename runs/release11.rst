@@ -10,61 +10,74 @@ before and after, the routing fix, and what failed on the way.
 What changed
 ------------
 
-Run ECO-7 (``make release11``, route stage at e0f2836) made release 1.1's
-database, and ``make signoff`` at 810945e (run ``signoff-r11``) judged it.
+Run ECO-8 (``make release11``, route stage at 2f12284) made release 1.1's
+database, on a build of release 1.0 made from an empty build folder in the
+same session (its stages equal closure-3's summaries to the digit, and
+detailed routing's violations fell pass by pass as in closure-3: 17,379
+after the first pass, then 0 after the last). ``make signoff
+SIGNOFF_RECORD=1 JOBS=14`` at 992ff8c (run ``signoff-r11-2``) judged both
+releases on that build, reusing its stages by content hash.
 
 - 529 cells added, all in the register file's region (the picture marks
   them): 6 decode gates, 13 clear gates, 416 OR gates, 94 clones of shared
   gates. No cell of release 1.0 moved or was removed; 983 fill cells under
   the new cells gave way.
 - 1,066 nets changed by the edit. With the nets released over new cells and
-  the second round, 1,675 nets were routed, and 1,642 of them differ in
+  the second round, 1,606 nets were routed, and 1,577 of them differ in
   routing from release 1.0's DEF; ``scripts/compare_routing.py`` found none
-  outside the routed list, and every other net keeps its wires.
+  outside the routed list, and every other net keeps its wires. The
+  ``frozen`` check counts 1,571 nets rerouted.
 - No flop was added, so the scan chains are release 1.0's. The shift
   simulation passed on release 1.1's database, and so did the four-state
   reset run on the patched RTL, the cell audit of every netlist and
   database, the floorplan check and the clock report.
+- The route stage took 14 minutes (two window sessions of 309 and 349 s
+  on 8 threads, a rule check after each), the edit 2 and the final report
+  and GDS 4.
 
 .. image:: release11_routed.png
 
-The flow's final report before and after (ps):
+The flow's final report before and after (ps); ECO-7 is the earlier build
+of release 1.1, whose routing and drc failed:
 
 .. list-table::
    :header-rows: 1
 
    * - corner
      - setup, release 1.0
-     - setup, release 1.1
+     - setup, release 1.1 (ECO-8)
+     - setup, ECO-7
      - hold, release 1.0
-     - hold, release 1.1
+     - hold, release 1.1 (ECO-8)
+     - hold, ECO-7
    * - SS
      - +18.3
+     - +9.2
      - +14.1
      - +22.4
+     - +17.6
      - +17.6
    * - FF
      - +229.2
      - +231.0
+     - +231.0
+     - +5.9
      - +5.9
      - +5.9
 
-Sign-off run ``signoff-r11`` (``make signoff SIGNOFF_RECORD=1 JOBS=14`` at
-810945e, on the build folder of closure-3 with release 1.0's stages reused
-by their content hashes and release 1.1 built by ECO-7) ended::
+Sign-off run ``signoff-r11-2`` ended, in the command's words::
 
    SIGNOFF PASS dstc: 29 passed; not applicable: frozen, antenna, levels, faults, record
-   SIGNOFF FAIL dstc-release11 (not signed off): 28 passed; failed: drc; open: routing; not applicable: antenna, levels, faults, record
-   make signoff: 15 passed, 0 open, 1 failed
+   SIGNOFF PASS dstc-release11: 30 passed; not applicable: antenna, levels, faults, record
+   make signoff: 16 passed, 0 open, 0 failed
 
 Release 1.0's figures equal its record to the digit. For release 1.1 the
 ``frozen`` check gives 529 cells added, 0 removed, 0 resized, 0 moved and
-1,634 nets rerouted, within the goals (550, 0, 1,800). ``routing`` is open as
-listed (21 markers, against 71 on ECO-3), and ``drc`` failed on 2 markers of
-M4.S.2 at 46.58, 88.76 um, the spot of one of those routing misses, which
-was not listed before the run. It is listed now with the same cause, so a
-new whole run would end SIGNOFF OPEN; that run was not made. Every own
-check of ``make signoff`` passed on both databases. Slack by sign-off (ps):
+1,571 nets rerouted, within the goals (550, 0, 1,800), and keeps ports,
+pins, pin order, outline, placement and clock tree unchanged. ``routing``
+passes (0 of 75,880 signal nets open, 0 violations, 0 shorts) and so does
+``drc``. Every own check of ``make signoff`` passed on both databases.
+Slack by sign-off (ps):
 
 .. list-table::
    :header-rows: 1
@@ -76,34 +89,41 @@ check of ``make signoff`` passed on both databases. Slack by sign-off (ps):
      - hold 1.1
    * - function, SS
      - +18.3
-     - +14.1
+     - +9.2
      - +24.4
      - +24.4
    * - function, TT
      - +157.1
-     - +157.1
+     - +157.4
      - +14.3
      - +14.3
    * - function, FF
      - +229.7
-     - +229.8
+     - +229.2
      - +5.9
      - +5.9
    * - shift, SS
      - +6232.0
-     - +6232.1
+     - +6232.0
      - +24.4
      - +24.4
    * - shift, FF
      - +6436.9
-     - +6437.0
+     - +6436.4
      - +5.9
      - +5.9
 
-Clock spread (88.3 to 88.4 ps), port skew (15.0 ps), clock slew (38.0 ps),
+The release run, ``signoff run signoff/dstc_release11.toml --release -j 14``
+at 473adc5 on the same build (run ``release-1.1``; the record of
+signoff-r11-2 committed), ended::
+
+   SIGNOFF PASS dstc-release11: 31 passed; not applicable: antenna, levels, faults
+
+The worst setup path of release 1.1 at SS runs from
+``u_apb_bridge.reg_address[3]`` (QN) to ``u_regfile/reg_read_data[27]``,
+the read multiplexer that the ECO's clones and decode load. Clock spread
+(core_clk mean 339.4 ps at SS), port skew (15.0 ps), clock slew (38.0 ps),
 IR drop (1.30%) and power (67.26 mW) are those of release 1.0 within 0.1.
-The release run of the command was not made for release 1.1, since its
-whole run did not pass.
 
 Routing of the ECO: cause and fix
 ---------------------------------
@@ -199,11 +219,12 @@ the ECO itself, all on 8 threads or fewer:
      - about 8 GB
 
 The window router reports no violation, but a rule check of the whole
-database (``drt::check_drc`` around the change) finds violations between
-routed nets and held ones: the router reads held nets as special wiring and
-misses corner, end-of-line and metal spacing rules against them. Sign-off's
-routing check found 71 on ECO-3's database. Rounds that route the named held
-nets again reduce them and then stop converging:
+database (``drt::check_drc`` around the change) found violations between
+routed nets and held ones up to ECO-7: corner, end-of-line and metal
+spacing. Sign-off's routing check found 71 on ECO-3's database. The cause,
+found in ECO-8's work and given below, was that the held nets' patches were
+left out of the window. Rounds that route the named held nets again reduced
+them and then stopped converging:
 
 .. list-table::
    :header-rows: 1
@@ -229,8 +250,73 @@ nets again reduce them and then stop converging:
      - 71
      - 18
 
-The route stage keeps two rounds, and sign-off's routing check judges what
-the second leaves (``signoff/pending``, row ``dstc-release11:routing``).
+ECO-7 kept two rounds; sign-off's routing check found 21 markers on its
+database and the drc check 2 (run ``signoff-r11``).
+
+Spacing against held nets: cause and fix (ECO-8)
+------------------------------------------------
+
+The misses were reproduced on the flow's own small design, gcd on ASAP7,
+with 19 buffers added in fill sites and the changed nets routed by the
+window route (``make eco-window-test``, ``scripts/eco_window_test``). With
+ECO-7's window script the router's rule check of the whole die found 3
+corner-spacing findings between a routed net and a held one, none of them
+in the stock database. The first, between held ``net103`` and routed
+``net108`` on M2, has its corner at (3.406, 1.962) um. ``net103`` has no
+wire or via shape there, only a patch that the detailed router added in
+the flow, ``NEW M2 ( 3429 1971 ) RECT ( -23 -9 0 9 )`` in its DEF: the
+window script built the held nets' special wiring from ``dbWirePathItr``,
+which yields wire segments and vias but no patches. In the window the patch
+was missing, and the router laid ``net108`` 17 nm from it diagonally,
+against the 20 nm corner spacing of M2.
+
+The fix decodes each held wire's patches (opcode RECT: four offsets from
+the path's last point, on the path's layer) and holds them as special
+wiring with the rest; a patch without a point stops the script. The same
+patches count when the script looks for wires over a new cell's pins. On
+gcd the rule check then finds no finding between a routed and a held net;
+with ECO-7's script the test fails, and CI runs it.
+
+On release 1.1 (run ECO-8, route stage at 2f12284):
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - ECO-6 / ECO-7 (patches left out)
+     - ECO-8 (patches held)
+   * - held nets named by the rule check after round 1
+     - 45 (ECO-6)
+     - 2
+   * - after round 2
+     - 16 (ECO-6), then 18 after round 3
+     - 0
+   * - nets routed
+     - 1,675 (ECO-7)
+     - 1,606: 1,066 changed and 468 released in round 1, 2 named and 70
+       released in round 2
+   * - window sessions
+     - 577 and 672 s (ECO-7)
+     - 309 and 349 s
+   * - sign-off ``routing``
+     - 21 markers (ECO-7), 71 (ECO-3)
+     - passes (7 of 7 items)
+   * - sign-off ``drc``
+     - 2 markers of M4.S.2 (ECO-7)
+     - passes (4 of 4 items; the deck ran on 59 of 294 windows, as in every
+       run)
+
+The router's rule check still finds 58 findings on routed nets after round
+2, each naming routed nets only: 56 on one net alone (end-of-line keep-out,
+end-of-line spacing and metal spacing within the net, one minimum width)
+and two between two routed nets, a corner spacing (``u_regfile/net5735``,
+``u_regfile/counter_kept_9_24_net``) and an end-of-line keep-out
+(``u_regfile/net5738``, ``u_regfile/_3329_``), which the window router
+reported clean. The check finds 287 findings between held nets alone in the same box
+on release 1.0's wiring, which sign-off's routing check passes; the ECO's 58
+are of the same kinds, and sign-off's routing and drc checks pass on them.
+They are written to ``6_0_rule_findings.txt``. The route stage runs a second
+round only while the check names a held net.
 
 What failed on the way
 ----------------------

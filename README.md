@@ -8,7 +8,8 @@ SRAM macros, as one flat level `dstc`.
 
 ![routed layout, run closure-3](runs/closure3_routed.png)
 
-**Status: release 1.0 signed off; release 1.1 built, not signed off (drc and routing open, both listed in `signoff/pending`).** Release 1.1 adds the `COUNTER_CLEAR`
+**Status: release 1.0 and release 1.1 signed off** (run `signoff-r11-2`,
+below). Release 1.1 adds the `COUNTER_CLEAR`
 register as a functional ECO on release 1.0's signed-off database (*Release
 1.1*). `make signoff` builds release 1.0 and signs it off as before, then
 builds the ECO and signs it off with its own configuration
@@ -18,7 +19,9 @@ items*; `signoff/pending` keeps one own row, the decoder-rate run at
 
 ## Release 1.1
 
-Release 1.1 is release 1.0 with the `COUNTER_CLEAR` register at 0x03C
+Release 1.1 is commit 992ff8c: the design, flow and ECO that run
+signoff-r11-2 signed off (the commits after it change only documents and run
+records). It is release 1.0 with the `COUNTER_CLEAR` register at 0x03C
 (`doc/interface.rst`): a write clears, in one core cycle, each counter whose
 bit is one, and an event in the cycle of the clear is counted after it. It is
 made as a functional ECO on release 1.0's routed database, the swap path's
@@ -44,27 +47,32 @@ output, as a late change would be made before tape-out:
 
 ![release 1.1, new cells highlighted, run ECO-7](runs/release11_routed.png)
 
-Release 1.1's database is run ECO-7 (`make release11`, route stage at
-e0f2836): 529 cells added, none of release 1.0's moved, 1,675 nets routed in
-two rounds, 1,642 of them with routing that differs from release 1.0's DEF
-and none outside the routed list. The flow's final report reads +14.1 ps
-setup at SS and +5.9 ps hold at FF (release 1.0: +18.3 and +5.9). `make signoff
-SIGNOFF_RECORD=1` at 810945e (run `signoff-r11`, release 1.0's stages reused
-from closure-3's build by content hash) ended, in the command's words:
+Release 1.1's database is run ECO-8 (`make release11`, route stage at
+2f12284, on release 1.0 rebuilt from an empty build folder): 529 cells
+added, none of release 1.0's moved, 1,606 nets routed in two rounds, 1,577
+of them with routing that differs from release 1.0's DEF and none outside
+the routed list. The flow's final report reads +9.2 ps setup at SS and +5.9
+ps hold at FF (release 1.0: +18.3 and +5.9). `make signoff
+SIGNOFF_RECORD=1 JOBS=14` at 992ff8c (run `signoff-r11-2`, on that build)
+ended, in the command's words:
 
     SIGNOFF PASS dstc: 29 passed; not applicable: frozen, antenna, levels, faults, record
-    SIGNOFF FAIL dstc-release11 (not signed off): 28 passed; failed: drc; open: routing; not applicable: antenna, levels, faults, record
-    make signoff: 15 passed, 0 open, 1 failed
+    SIGNOFF PASS dstc-release11: 30 passed; not applicable: antenna, levels, faults, record
+    make signoff: 16 passed, 0 open, 0 failed
 
-Every own check passed on both databases. Release 1.1's routing (21 spacing
-markers) and drc (2 markers of M4.S.2 at the spot of one of them) come from
-the window route: held nets are special wiring there, against which the
-router misses spacing rules. Three attempts (the whole-database ECO of
-closure-2, the window of ECO-3, routing rounds in ECO-6 and ECO-7) did not
-close it, so both stay in `signoff/pending` with their figures and cause.
-The drc row was added after the run, so no whole run has yet ended OPEN,
-and release 1.1 has no release run. Figures are in `runs/release11.rst`;
-`runs/signoff.csv` holds both configurations' figures from signoff-r11.
+`signoff run signoff/dstc_release11.toml --release` at 473adc5, on the same
+build (run `release-1.1`), ends:
+
+    SIGNOFF PASS dstc-release11: 31 passed; not applicable: antenna, levels, faults
+
+Every own check passed on both databases. The `frozen` check counts 529
+cells added and 1,571 nets rerouted against the ECO's goals of 550 and
+1,800. Up to ECO-7 the window route left spacing misses against held nets
+(21 markers in sign-off's routing check, 2 in drc, run `signoff-r11`): the
+held nets' patches, the router's RECT entries, were left out of the window.
+ECO-8 holds them, and `make eco-window-test` (in CI) shows the miss on a
+small design and its fix. Figures are in `runs/release11.rst`;
+`runs/signoff.csv` holds both configurations' figures from signoff-r11-2.
 
 ## Release 1.0
 
@@ -191,6 +199,11 @@ checks that they equal the ones just built. `doc/integration.rst` is what chip i
 
 ## Closed
 
+- Release 1.1 (issue 13): the ECO's routing and drc, open after ECO-7, pass
+  since ECO-8, which holds the held nets' patches in the routing window;
+  `make signoff` signs off both releases (signoff-r11-2), and the rows
+  `dstc-release11:routing` and `dstc-release11:drc` left `signoff/pending`.
+
 - The classes that sign-off found open in run release-1 (rtl, routing,
   slack, clocks, electrical) and the ECO stage: `make signoff` passes on a
   clean clone (closure-3), with the record of each fix in `runs/`. The
@@ -231,18 +244,19 @@ check reports.
   should allow for it.
 - Release 1.1's changed nets are routed in a window of the die, since the
   routed ECO on the whole database did not end in closure-2 (DRT-1231 on
-  pins far from any new cell, whole-die passes). Held nets in the window are
-  special wiring, against which the router misses some end-of-line and corner
-  rules, so a rule check of the database around the change decides which of
-  them are routed again in a further round (`runs/release11.rst`). The
-  cause of DRT-1231 is read from the router's rule and the pins' geometry;
-  the failing worker itself was not rebuilt.
-- Release 1.1's setup room at SS is smaller than release 1.0's (flow report
-  +14.1 ps against +18.3 on ECO-7, the same in sign-off; +7.2 and +4.9 on
-  ECO-3 and ECO-4): the
+  pins far from any new cell, whole-die passes). The cause of DRT-1231 is
+  read from the router's rule and the pins' geometry; the failing worker
+  itself was not rebuilt (`runs/release11.rst`). In the window, the router's
+  rule check still finds 58 findings on routed nets, 56 of them within one
+  net and two between two routed nets, of the kinds it finds 287 times on
+  release 1.0's own wiring around the change; sign-off's routing and drc
+  checks pass on them.
+- Release 1.1's setup room at SS is smaller than release 1.0's (+9.2 ps
+  against +18.3 in sign-off, run signoff-r11-2; +14.1 on ECO-7): the
   changed nets are routed whole again, not given a branch, so the address
   flops' QN nets, which start the read multiplexer's paths, come out with
-  other wires.
+  other wires. The worst path runs from `u_apb_bridge.reg_address[3]` to
+  `u_regfile/reg_read_data[27]`.
 - A long encrypted frame at the decoder rate, in an early version of release
   1.1's counter_clear case, arrived whole with wrong data from the codeword
   14/15 boundary on and without `pkt_error`, while `CW_DROPPED` counted two
