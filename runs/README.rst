@@ -288,3 +288,13 @@ otherwise. Each run has a record beside this file.
      - routing and drc pass
      - 75,755 cells, 10,751 um2
      - release11.rst
+   * - ci-5
+     - 993b0a9 (.ci/run, clean clone)
+     - CI with the ECO window test: 10 passed, chien-par open, in 17.0 minutes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ci.rst

@@ -156,3 +156,23 @@ which is not the longer lane.
 
 The open step is chien-par, as listed. CI took 28.6 minutes, of which global
 placement 26.6. The 20-minute target stays open.
+
+Run ci-5: CI with the ECO window test
+-------------------------------------
+
+``.ci/run`` on a clean clone of 993b0a9 with an empty build folder and an
+empty HOME, alone on the machine. CI now also runs ``make
+eco-window-test`` in the source lane (173 s: gcd built by the flow, 19
+buffers added, window route, rule check).
+
+::
+
+   ci: 10 passed, 1 open (signoff/pending), 0 failed, 1018 s
+
+The open step is chien-par, as listed. CI took 17.0 minutes, of which
+global placement 15.9 (26.6 in ci-4, on the same flow inputs). The
+machine ran faster in this session throughout: release 1.0's global
+placement took 9 minutes against 25 in closure-3, with the same results to
+the digit. The 20-minute target is met in this run; whether it holds on the
+slower machine of ci-2 to ci-4 is not known.
+

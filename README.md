@@ -45,7 +45,7 @@ output, as a late change would be made before tape-out:
   synthesised by release 1.0's script, so `equiv` compares the ECO's netlist
   with it and `rtl` compares it with the patched RTL.
 
-![release 1.1, new cells highlighted, run ECO-7](runs/release11_routed.png)
+![release 1.1, new cells highlighted, run ECO-8](runs/release11_routed.png)
 
 Release 1.1's database is run ECO-8 (`make release11`, route stage at
 2f12284, on release 1.0 rebuilt from an empty build folder): 529 cells
@@ -157,8 +157,9 @@ finding of the router's rule check between a routed and a held net). The flow
 lane builds the flow through global placement and then runs its checks
 (`make ci-place`) beside `signoff run --early` on the placed database. A step
 that fails and is listed under its own name in `signoff/pending` is reported as
-open and does not fail CI; every other failure does. CI took 32.4 minutes
-on a clean clone of 2af875e (run `ci-3`; 28.4 in `ci-2`, `runs/ci.rst`), against a target of 20.
+open and does not fail CI; every other failure does. CI took 17.0 minutes
+on a clean clone of 993b0a9 (run `ci-5`, `runs/ci.rst`), against a target of
+20; 28.4 to 32.4 in runs ci-2 to ci-4, when the machine ran slower.
 
 `make signoff` rebuilds the level to GDS, runs release 1.0's ECO stage on the routed
 database (`make flow-eco`: the last timing misses repaired on the extracted
@@ -231,9 +232,10 @@ check reports.
   codeword has entered, so the next codeword's first frame waits. The design
   uses 3 (`runs/chien_par.rst`); the row `chien-par` in `signoff/pending`
   keeps CI's run at 2 open.
-- CI takes 28.4 to 32.4 minutes (runs ci-2, ci-3) against a target of 20: the flow lane (synthesis,
-  floorplan and global placement, whose timing- and routability-driven
-  iterations alone take about 25 minutes) is the whole of it (`runs/ci.rst`).
+- CI took 17.0 minutes in run ci-5, under the target of 20, but 28.4 to
+  32.4 in runs ci-2 to ci-4 on the same flow inputs, when the machine ran
+  slower: the flow lane (synthesis, floorplan and global placement) is the
+  whole of it (`runs/ci.rst`), so the target depends on the machine.
 - The `core_clk` spread over all registers is 88.3 ps at SS, against the
   60 ps aimed at in the closure work; no limit binds it, and the port
   registers are 15.0 ps from their mean against the 47.05 ps bar. The spread
