@@ -288,6 +288,16 @@ otherwise. Each run has a record beside this file.
      - routing and drc pass
      - 75,755 cells, 10,751 um2
      - release11.rst
+   * - r11-drc-seeds
+     - d911e0c (signoff run signoff/dstc_release11.toml --only drc --seed 2 to 5, on ECO-8's database)
+     - four more draws of sign-off's drc windows: each passes; 430 of 529 new cells wholly inside a checked window over five draws
+     - 
+     - 
+     - 
+     - 
+     - drc passes in each draw
+     - 
+     - release11.rst
    * - ci-5
      - 993b0a9 (.ci/run, clean clone)
      - CI with the ECO window test: 10 passed, chien-par open, in 17.0 minutes

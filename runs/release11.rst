@@ -119,6 +119,16 @@ signoff-r11-2 committed), ended::
 
    SIGNOFF PASS dstc-release11: 31 passed; not applicable: antenna, levels, faults
 
+Sign-off's drc check runs its deck on a draw of 59 of the die's 294
+windows. In signoff-r11-2's draw, 89 of the 529 new cells lie wholly inside
+a checked window. Four more draws of the same check (``signoff run
+signoff/dstc_release11.toml --only drc --seed N`` for N = 2 to 5, run
+``r11-drc-seeds`` on the same database) passed as well; over the five
+draws, 430 of the new cells lie wholly inside a checked window and 434 at
+least partly, so 95 new cells and their surroundings were not under the
+deck in any draw. Window boxes were read from the windows' GDS (their M2
+shapes) and the cells' boxes from the database.
+
 The worst setup path of release 1.1 at SS runs from
 ``u_apb_bridge.reg_address[3]`` (QN) to ``u_regfile/reg_read_data[27]``,
 the read multiplexer that the ECO's clones and decode load. Clock spread

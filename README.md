@@ -253,6 +253,10 @@ check reports.
   net and two between two routed nets, of the kinds it finds 287 times on
   release 1.0's own wiring around the change; sign-off's routing and drc
   checks pass on them.
+- Sign-off's drc check samples a fifth of the die's windows. Over its
+  default draw and four more (`--seed` 2 to 5, all passing), 95 of release
+  1.1's 529 new cells never lay inside a checked window
+  (`runs/release11.rst`).
 - Release 1.1's setup room at SS is smaller than release 1.0's (+9.2 ps
   against +18.3 in sign-off, run signoff-r11-2; +14.1 on ECO-7): the
   changed nets are routed whole again, not given a branch, so the address
