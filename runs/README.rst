@@ -289,7 +289,7 @@ otherwise. Each run has a record beside this file.
      - 75,755 cells, 10,751 um2
      - release11.rst
    * - r11-drc-seeds
-     - d911e0c (signoff run signoff/dstc_release11.toml --only drc --seed 2 to 5, on ECO-8's database)
+     - 993b0a9 (seeds 2, 3) and d911e0c (seeds 4, 5; documents only between them): signoff run signoff/dstc_release11.toml --only drc --seed N on ECO-8's database
      - four more draws of sign-off's drc windows: each passes; 430 of 529 new cells wholly inside a checked window over five draws
      - 
      - 
