@@ -2,8 +2,8 @@ Run release11: COUNTER_CLEAR as a functional ECO on release 1.0
 =================================================================
 
 Release 1.1 adds the ``COUNTER_CLEAR`` register by an ECO on release 1.0's
-signed-off database (``eco/6_final.odb`` of closure-3's build, the swap path's
-output). The change and its goals are derived in *Sakhalin-DSTC design
+signed-off database (``eco/6_final.odb``, the swap path's output: closure-3's
+build up to ECO-7, a build from an empty folder for ECO-8). The change and its goals are derived in *Sakhalin-DSTC design
 plan*, *Release 1.1 ECO*. This record gives what the ECO changed, the timing
 before and after, the routing fix, and what failed on the way.
 
