@@ -151,6 +151,13 @@ DSTC_AUDIT_REPORT ?= $(DSTC_ROOT)/build/audit/cell_audit.txt
 eco-window-test:
 	bash scripts/eco_window_test/run.sh $(DSTC_ROOT)/build/eco_window_test
 
+# A frame across a codeword that the decoder dropped must not arrive with wrong
+# data and without pkt_error (scripts/codeword_drop); fails on release 1.0's RTL,
+# listed in signoff/pending
+.PHONY: codeword-drop
+codeword-drop:
+	bash scripts/codeword_drop/repro.sh $(DSTC_ROOT) $(DSTC_ROOT)/build/codeword_drop
+
 .PHONY: audit
 audit:
 	@mkdir -p $(dir $(DSTC_AUDIT_REPORT))

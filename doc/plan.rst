@@ -148,6 +148,16 @@ then waits in its buffer slot. Four slots cover the longest residence of a
 codeword (124 cycles in, 35 in the solver and 124 in the Chien stage at
 ``CHIEN_PAR`` = 2).
 
+That sizing leaves out the Chien stage's wait on AES. With encrypted
+payload back to back at the decoder rate, above line rate, each codeword
+stays about 24 cycles longer than the one before, and after about 11 such
+codewords a codeword finds no slot and is dropped (run ``codeword-drop-1``,
+*Codeword drop* in the run records). The frame across a codeword dropped in
+the middle of an FS frame then arrives without ``pkt_error``, against
+*Sakhalin-DSTC interface*, *Packet output*. This is an open miss of release
+1.0 and 1.1, listed in ``signoff/pending`` as ``codeword-drop``; at line
+rate no drop was seen.
+
 Memories
 --------
 

@@ -331,6 +331,16 @@ seen to fail once on a bad input, made in a scratch copy under ``build/``.
      - the window script of run ECO-7, which left the held nets' patches out
        of the window: 3 findings (corner spacing) between routed and held
        nets
+   * - ``scripts/codeword_drop/repro.sh`` (``make codeword-drop``, in CI,
+       listed in ``signoff/pending``)
+     - no XGEM frame arrives with wrong data and without ``pkt_error`` when
+       the decoder drops codewords (decoder rate with sustained encrypted
+       payload, and line rate, each with and without ``pkt_ready`` held
+       low); fails on a run that does not finish or a trace it cannot read
+     - release 1.0's RTL itself: 3 frames with wrong data and no
+       ``pkt_error`` in each decoder-rate run (run ``codeword-drop-1``); the
+       pass path is seen in the line-rate runs and in a FRAME_CW 16 variant
+       whose drop falls on an FS frame's last codeword
    * - ``tb/mutants/prove.py``
      - a surviving mutant changes no output from a start of zeros (92, 96 and
        107 of the release-1 draw, *Mutant check*, *Proofs of the three

@@ -308,3 +308,13 @@ otherwise. Each run has a record beside this file.
      - 
      - 
      - ci.rst
+   * - codeword-drop-1
+     - 3bf27f8 (scripts/codeword_drop/repro.sh on a clean clone)
+     - RTL bench with a bound monitor: a frame across a dropped codeword arrives with wrong data and without pkt_error (3 frames in each decoder-rate run); line-rate runs clean
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - codeword_drop.rst

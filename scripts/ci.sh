@@ -49,6 +49,7 @@ source_lane() {
   step chien-par make chien-par CHIEN_PAR_VALUES="2 6"
   step release11 make release11-quick JOBS="$CI_JOBS"
   step eco_window make eco-window-test
+  step codeword-drop make codeword-drop
 }
 
 # flow through global placement, then its checks and signoff's early run side by side

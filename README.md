@@ -14,8 +14,10 @@ register as a functional ECO on release 1.0's signed-off database (*Release
 1.1*). `make signoff` builds release 1.0 and signs it off as before, then
 builds the ECO and signs it off with its own configuration
 (`signoff/dstc_release11.toml`). What stays open is listed under *Open
-items*; `signoff/pending` keeps one own row, the decoder-rate run at
-`CHIEN_PAR` = 2, which is not part of `make signoff` (the design uses 3).
+items*; `signoff/pending` keeps two own rows, neither part of `make
+signoff`: the decoder-rate run at `CHIEN_PAR` = 2 (the design uses 3), and
+`codeword-drop`, a frame across a codeword that the decoder dropped, which
+arrives without `pkt_error` (below).
 
 ## Release 1.1
 
@@ -153,7 +155,8 @@ release 1.1's patched copy of the sources: its model self-test and cases, and
 `signoff run signoff/dstc_release11.toml --only lock,design,bench`, and the
 test of the ECO's window route on the flow's own small design (`make
 eco-window-test`: gcd with 19 buffers added, routed in a window, and no
-finding of the router's rule check between a routed and a held net). The flow
+finding of the router's rule check between a routed and a held net), and
+`make codeword-drop`, open as listed (see *Open items*). The flow
 lane builds the flow through global placement and then runs its checks
 (`make ci-place`) beside `signoff run --early` on the placed database. A step
 that fails and is listed under its own name in `signoff/pending` is reported as
@@ -263,12 +266,21 @@ check reports.
   flops' QN nets, which start the read multiplexer's paths, come out with
   other wires. The worst path runs from `u_apb_bridge.reg_address[3]` to
   `u_regfile/reg_read_data[27]`.
-- A long encrypted frame at the decoder rate, in an early version of release
-  1.1's counter_clear case, arrived whole with wrong data from the codeword
-  14/15 boundary on and without `pkt_error`, while `CW_DROPPED` counted two
-  more codewords. It looks like a frame across a dropped codeword that is not
-  marked; not investigated, and the case was changed to send that frame in
-  clear. It applies to release 1.0 as well.
+- Codeword drop (row `codeword-drop` in `signoff/pending`, run
+  codeword-drop-1, `runs/codeword_drop.rst`): when a codeword in the middle
+  of an FS frame finds no decoder buffer slot, the XGEM frame across it
+  arrives at full length with wrong data from the gap on and without
+  `pkt_error`, against *Sakhalin-DSTC interface*, *Packet output*; the rest
+  of that FS frame is lost, counted only by `XGEM_HEC_ERRORS`, `BIP_ERRORS`
+  and `CW_DROPPED`. The dropped codeword leaves no trace in the decoder's
+  stream, so the delineator counts the frame across the gap; only a lost
+  last codeword ends the frame with `pkt_error`. Drops come from the Chien
+  stage waiting on AES: with encrypted payload back to back at the decoder
+  rate, above line rate, the four buffer slots fill after about 11
+  codewords. No drop was seen at line rate, and the project's own runs
+  have none. It holds for release 1.0 and 1.1 (the same RTL but the
+  register file; release 1.1 was not run). `make codeword-drop` reproduces
+  it in about 25 s, and CI runs it as an open step.
 - The flow's own IR figure (6.76%) differs from sign-off's (1.30%): another
   corner, power, sources and layer resistance (`runs/closure1.rst`).
 - The planned size is corrected from about 50,000 to about 70,000 instances
