@@ -9,7 +9,8 @@ SRAM macros, as one flat level `dstc`.
 ![routed layout, run closure-3](runs/closure3_routed.png)
 
 **Status: release 1.0 and release 1.1 signed off** (run `signoff-r11-2`,
-below). Release 1.1 adds the `COUNTER_CLEAR`
+below); a functional miss that no sign-off run covers is open in both
+(codeword drop, under *Open items*). Release 1.1 adds the `COUNTER_CLEAR`
 register as a functional ECO on release 1.0's signed-off database (*Release
 1.1*). `make signoff` builds release 1.0 and signs it off as before, then
 builds the ECO and signs it off with its own configuration
