@@ -318,3 +318,13 @@ otherwise. Each run has a record beside this file.
      - 
      - 
      - codeword_drop.rst
+   * - ci-6
+     - 857bea6 (.ci/run, clean clone)
+     - CI with the codeword-drop step: 10 passed, chien-par and codeword-drop open, in 17.8 minutes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ci.rst

@@ -176,3 +176,17 @@ placement took 9 minutes against 25 in closure-3, with the same results to
 the digit. The 20-minute target is met in this run; whether it holds on the
 slower machine of ci-2 to ci-4 is not known.
 
+Run ci-6: CI with the codeword-drop step
+----------------------------------------
+
+``.ci/run`` on a clean clone of 857bea6 with an empty build folder and an
+empty HOME, alone on the machine. CI now also runs ``make codeword-drop``
+(25 s), which fails as listed in ``signoff/pending`` and is reported open.
+
+::
+
+   ci: 10 passed, 2 open (signoff/pending), 0 failed, 1070 s
+
+The open steps are chien-par and codeword-drop, as listed. CI took 17.8
+minutes, of which global placement 16.7.
+

@@ -161,9 +161,10 @@ finding of the router's rule check between a routed and a held net), and
 lane builds the flow through global placement and then runs its checks
 (`make ci-place`) beside `signoff run --early` on the placed database. A step
 that fails and is listed under its own name in `signoff/pending` is reported as
-open and does not fail CI; every other failure does. CI took 17.0 minutes
-on a clean clone of 993b0a9 (run `ci-5`, `runs/ci.rst`), against a target of
-20; 28.4 to 32.4 in runs ci-2 to ci-4, when the machine ran slower.
+open and does not fail CI; every other failure does. CI took 17.8 minutes
+on a clean clone of 857bea6 (run `ci-6`, `runs/ci.rst`; 17.0 in ci-5),
+against a target of 20; 28.4 to 32.4 in runs ci-2 to ci-4, when the machine
+ran slower.
 
 `make signoff` rebuilds the level to GDS, runs release 1.0's ECO stage on the routed
 database (`make flow-eco`: the last timing misses repaired on the extracted
@@ -236,7 +237,7 @@ check reports.
   codeword has entered, so the next codeword's first frame waits. The design
   uses 3 (`runs/chien_par.rst`); the row `chien-par` in `signoff/pending`
   keeps CI's run at 2 open.
-- CI took 17.0 minutes in run ci-5, under the target of 20, but 28.4 to
+- CI took 17.0 and 17.8 minutes in runs ci-5 and ci-6, under the target of 20, but 28.4 to
   32.4 in runs ci-2 to ci-4 on the same flow inputs, when the machine ran
   slower: the flow lane (synthesis, floorplan and global placement) is the
   whole of it (`runs/ci.rst`), so the target depends on the machine.
