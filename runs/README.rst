@@ -328,3 +328,13 @@ otherwise. Each run has a record beside this file.
      - 
      - 
      - ci.rst
+   * - codeword-drop-r11
+     - 6379e18 (scripts/codeword_drop/repro.sh on a copy of release 1.1's patched sources)
+     - the same miss on release 1.1's RTL: 4 codewords dropped and a frame with wrong data and without pkt_error in each decoder-rate run
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - codeword_drop.rst

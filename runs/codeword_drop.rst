@@ -338,8 +338,12 @@ binary with ``+test=decoder_rate`` and judged by ``codeword_drop_check.py``
 Not checked
 -----------
 
-- Release 1.1 (the ECO patch) was not run. Its RTL change is in ``regfile.sv`` only, so
-  the same behaviour is expected, but that is not a run result.
+- Release 1.1 was run once by hand, not by CI (run ``codeword-drop-r11``
+  at 6379e18): ``repro.sh`` on a copy of the patched sources
+  (``build/eco/src`` after ``make release11-sources``, with the checkout's
+  ``design.json`` beside them, whose file list is the same) gave the same
+  result, 4 codewords dropped and a frame with wrong data and without
+  ``pkt_error`` in each decoder-rate run, exit status 1.
 - Values of ``CHIEN_PAR`` other than 3, and the netlists, were not simulated.
 - No search was made for a drop at line rate. Two possible sources were not run:
   steady one-block encrypted frames during a key expansion (12 cycles a block), and

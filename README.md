@@ -280,8 +280,8 @@ check reports.
   stage waiting on AES: with encrypted payload back to back at the decoder
   rate, above line rate, the four buffer slots fill after about 11
   codewords. No drop was seen at line rate, and the project's own runs
-  have none. It holds for release 1.0 and 1.1 (the same RTL but the
-  register file; release 1.1 was not run). `make codeword-drop` reproduces
+  have none. It holds for release 1.0 and for release 1.1's patched RTL
+  (run codeword-drop-r11). `make codeword-drop` reproduces
   it in about 25 s, and CI runs it as an open step.
 - The flow's own IR figure (6.76%) differs from sign-off's (1.30%): another
   corner, power, sources and layer resistance (`runs/closure1.rst`).
