@@ -88,7 +88,8 @@
       "+test=framing",
       "+test=overflow",
       "+test=framer_enable",
-      "+test=trailer"
+      "+test=trailer",
+      "+test=counter_clear"
     ]
   },
   "spec": "doc/plan.rst",

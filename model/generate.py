@@ -1088,6 +1088,222 @@ def case_trailer():
     return case
 
 
+COUNTER_ALL = (1 << receive.COUNTERS) - 1
+CLEAR_FIRST = 0x1555
+CLEAR_SECOND = 0xFFFFE000 | (COUNTER_ALL & ~CLEAR_FIRST)
+CLEAR_MIDDLE = 0x0AAA
+CLEAR_CORRECTED = 0x0005
+COINCIDENT_CODEWORDS = (14, 18, 22)
+COINCIDENT_SYMBOLS = (5, 9, 14)
+
+
+def case_counter_clear():
+    case = Case("counter_clear", seed=1212, frame_cw=24)
+    rng = case.rng
+    clear = [case.port(0x0C00, 1)]
+    unicast = [case.port(0x0C01, 1)]
+    broadcast = [case.port(0x8C00, 3)]
+    rejected = [case.port(0x0C02, 0)]
+    for ctx in (1, 2, 5, 6):
+        case.key(ctx)
+    chooser = mixed_chooser(case, clear, unicast, broadcast, rejected)
+
+    # Clear and rejected frames only, so that AES never holds the decoder and the counts
+    # settle within a few hundred cycles of a PHY frame's end
+    def plain():
+        if rng.random() < 0.15:
+            return fs.Xgem(rejected[0], case.payload(rng.randint(8, 64)), rng.choice((0, 1)))
+        return fs.Xgem(clear[0], case.payload(rng.randint(8, 120)))
+
+    def fill_to(frame, target, pick, pad_port):
+        """Frames from pick, then one on pad_port, so that the next header starts at target."""
+        while True:
+            item = pick()
+            if case.position(frame) + item.size + 12 > target:
+                break
+            frame.xgem.append(item)
+        case.pad_to(frame, target, pad_port)
+
+    def quiet_frame():
+        frame = fs.FsFrame(bwmap=[rng.getrandbits(64)])
+        case.fill(frame, lambda: fs.Xgem(clear[0], case.payload(rng.randint(8, 120))))
+        return case.add(PhyPlan(frame))
+
+    def light_errors():
+        return [random_errors(rng, rng.randint(0, 16)) for _ in range(case.frame_cw)]
+
+    def event_frame(pick, **flips):
+        """A failed first codeword that holds the BWmap, a PLOAM and a whole clear frame,
+        corrected codewords, rejected frames, a BIP error and, in its last codeword, an
+        XGEM header with three bit errors."""
+        frame = fs.FsFrame(bwmap=[rng.getrandbits(64)], ploams=[case.payload(48)])
+        victim = fs.Xgem(clear[0], case.payload(40))
+        frame.xgem.append(victim)
+        frame.bip_flips = 1 << rng.randrange(32)
+        header_at = (case.frame_cw - 1) * fs.DATA_BYTES + 40
+        fill_to(frame, header_at, pick, clear[0])
+        frame.xgem.append(fs.Xgem(clear[0], case.payload(32), header_flips=flips.pop("header", 0)))
+        case.fill(frame, pick)
+        victim_start = frame.xgem_start() + fs.HEADER_BYTES
+        allowed = list(range(4, frame.xgem_start())) + list(range(victim_start, victim_start + 40)) + list(range(fs.DATA_BYTES, rs.N))
+        errors = light_errors()
+        errors[0] = failing_errors(rng, allowed, [p for p in range(fs.DATA_BYTES) if p not in allowed])
+        return case.add(PhyPlan(frame, errors=errors, **flips))
+
+    # Section 1 makes every counter count: a failed codeword, PSBd and XGEM header errors,
+    # a BIP error, rejected frames, a long frame truncated behind pkt_ready held low with the
+    # frames after it dropped, a sync loss, and codewords dropped under a burst of encrypted
+    # frames at the decoder rate. The burst's counts depend on timing, so the bench only
+    # requires them to be non-zero.
+    frame = fs.FsFrame(bwmap=[rng.getrandbits(64)])
+    case.fill(frame, chooser)
+    case.add(PhyPlan(frame, delivered=False, errors=light_errors()))
+
+    frame = fs.FsFrame()
+    long_frame = fs.Xgem(clear[0], case.payload(OVERFLOW_LONG_BYTES))
+    frame.xgem.append(long_frame)
+    rejected_from = case.fs_size - 2 * fs.DATA_BYTES
+    fill_to(frame, rejected_from, chooser, rejected[0])
+    case.fill(frame, lambda: fs.Xgem(rejected[0], case.payload(rng.randint(40, 120))))
+    case.add(PhyPlan(frame, errors=light_errors()))
+    truncated_plan = len(case.plans) - 1
+    event_frame(chooser, sfc_flips=flips(rng, 3), header=flips(rng, 3))
+
+    for index in range(2):
+        frame = fs.FsFrame(bwmap=[rng.getrandbits(64)])
+        case.fill(frame, chooser)
+        case.add(PhyPlan(frame, delivered=index == 0, errors=light_errors(), psync=phy.PSYNC ^ flips(rng, 3)))
+    frame = fs.FsFrame(bwmap=[rng.getrandbits(64)])
+    case.fill(frame, chooser)
+    case.add(PhyPlan(frame, delivered=False, errors=light_errors()))
+
+    burst_first = len(case.plans)
+    for _ in range(2):
+        frame = fs.FsFrame()
+        case.fill(frame, lambda: fs.Xgem(rng.choice(unicast + broadcast), case.payload(16 * rng.randint(10, 25)), rng.choice((1, 2))))
+        case.add(PhyPlan(frame, errors=light_errors()))
+    first_quiet = len(case.plans)
+    for _ in range(3):
+        quiet_frame()
+
+    # section 2, then two quiet frames for the reads and a clear of the odd counters
+    second = len(case.plans)
+    event_frame(plain, sfc_flips=flips(rng, 3), header=flips(rng, 3))
+    second_quiet = len(case.plans)
+    for _ in range(2):
+        quiet_frame()
+
+    # section 3, then a quiet frame in which three codewords are corrected, each met by a clear
+    third = len(case.plans)
+    event_frame(plain, pon_flips=flips(rng, 3), header=flips(rng, 3))
+    third_quiet = len(case.plans)
+    frame = fs.FsFrame(bwmap=[rng.getrandbits(64)])
+    case.fill(frame, lambda: fs.Xgem(clear[0], case.payload(rng.randint(8, 120))))
+    errors = [{} for _ in range(case.frame_cw)]
+    for codeword, count in zip(COINCIDENT_CODEWORDS, COINCIDENT_SYMBOLS):
+        errors[codeword] = random_errors(rng, count)
+    coincident_plan = len(case.plans)
+    case.add(PhyPlan(frame, errors=errors))
+
+    # sustained: every codeword corrected, rejected frames throughout, a clear of every counter
+    sustained_plan = len(case.plans)
+    frame = fs.FsFrame(bwmap=[rng.getrandbits(64)])
+    case.fill(frame, plain)
+    case.add(PhyPlan(frame, errors=[random_errors(rng, rng.randint(1, 16)) for _ in range(case.frame_cw)]))
+    final_quiet = len(case.plans)
+    quiet_frame()
+
+    def limits(built):
+        """The output FIFO truncates the long frame and drops the frames after it in its PHY frame."""
+        kept = []
+        truncated = None
+        for index, item, words in built.sources:
+            if index == truncated_plan and item is long_frame:
+                truncated = len(kept)
+                built.frames_truncated += 1
+            elif index == truncated_plan:
+                built.frames_dropped += 1
+                continue
+            kept.append((index, item, words))
+        if truncated is None:
+            raise ValueError("the long frame is not among the expected frames")
+        built.expected_frames = [frame for frame, source in zip(built.expected_frames, built.sources) if source in kept]
+        built.sources = kept
+        built.packets = [word for _, _, words in kept for word in words]
+        case.truncated_index = truncated
+
+    case.limits = limits
+
+    # expected counters, from the model's own counts of each PHY frame and the clear rule
+    def increments(plans):
+        delivered = [index for index, plan in enumerate(case.plans) if plan.delivered]
+        total = [0] * receive.COUNTERS
+        for index in plans:
+            own = case.output.frame_counters[delivered.index(index)]
+            values = [own.cw_corrected, own.cw_uncorrectable, own.symbols_corrected, own.psbd_hec_errors,
+                      own.xgem_hec_errors, 0, 0, own.frames_rejected, own.bwmap_dropped, own.ploam_dropped,
+                      own.sync_losses, own.bip_errors, 0]
+            total = receive.counter_cycle(total, values)
+        return total
+
+    def expected():
+        """Counters at checkpoints 2 and 3 and after each clear of a corrected codeword."""
+        zero = [0] * receive.COUNTERS
+        at_second = increments(range(second, third))
+        after_middle = receive.counter_cycle(at_second, zero, CLEAR_MIDDLE)
+        at_third = receive.counter_cycle(after_middle, increments(range(third, coincident_plan)))
+        values = at_third
+        coincident = []
+        for offset, codeword in zip((-1, 0, 1), COINCIDENT_CODEWORDS):
+            symbols = case.output.codeword_symbols[coincident_plan * case.frame_cw + codeword]
+            event = [1, 0, symbols] + [0] * (receive.COUNTERS - 3)
+            if offset < 0:
+                values = receive.counter_cycle(receive.counter_cycle(values, zero, CLEAR_CORRECTED), event)
+            elif offset == 0:
+                values = receive.counter_cycle(values, event, CLEAR_CORRECTED)
+            else:
+                values = receive.counter_cycle(receive.counter_cycle(values, event), zero, CLEAR_CORRECTED)
+            coincident += [values[0], values[2]]
+        return at_second, after_middle, at_third, coincident
+
+    def word_of(plan, words=0):
+        return lambda built: built.frame_starts[plan] + words
+
+    info = case.extra_info
+    info.append((lambda built: built.frame_starts[truncated_plan], "PMA word index at which pkt_ready is held low"))
+    info.append((lambda built: built.codeword_ends[(truncated_plan + 1) * case.frame_cw - 1], "PMA word index at which pkt_ready rises again"))
+    info.append((lambda built: case.truncated_index, "index of the truncated frame among the expected frames"))
+    info.append((word_of(burst_first), "PMA word index of the first PHY frame of the encrypted burst"))
+    info.append((word_of(first_quiet, -1), "PMA word index of the last word of the burst"))
+    info.append((word_of(first_quiet, 1500), "PMA word index of checkpoint 1"))
+    info.append((CLEAR_FIRST, "checkpoint 1: first COUNTER_CLEAR value"))
+    info.append((CLEAR_SECOND, "checkpoint 1: second COUNTER_CLEAR value"))
+    info.append((word_of(second_quiet, 300), "PMA word index of checkpoint 2"))
+    for n in range(receive.COUNTERS):
+        info.append((lambda built, n=n: expected()[0][n], "checkpoint 2: counters 0x040 to 0x070"))
+    info.append((CLEAR_MIDDLE, "checkpoint 2: COUNTER_CLEAR value"))
+    for n in range(receive.COUNTERS):
+        info.append((lambda built, n=n: expected()[1][n], "checkpoint 2: counters after the clear"))
+    info.append((word_of(third_quiet, 300), "PMA word index of checkpoint 3"))
+    for n in range(receive.COUNTERS):
+        info.append((lambda built, n=n: expected()[2][n], "checkpoint 3: counters 0x040 to 0x070"))
+    info.append((CLEAR_CORRECTED, "COUNTER_CLEAR value that meets each corrected codeword"))
+    for codeword in COINCIDENT_CODEWORDS:
+        info.append((coincident_plan * case.frame_cw + codeword, "codewords corrected in the quiet frame"))
+    for n in range(6):
+        info.append((lambda built, n=n: expected()[3][n], "CW_CORRECTED and SYMBOLS_CORRECTED after each, clear one cycle before, in and after the count"))
+    info.append((word_of(sustained_plan, 1500), "PMA word index of the clear during sustained traffic"))
+    info.append((COUNTER_ALL, "COUNTER_CLEAR value during sustained traffic"))
+    info.append((sustained_plan * case.frame_cw, "first codeword of the sustained PHY frame"))
+    info.append((case.frame_cw, "codewords in the sustained PHY frame"))
+    info.append((lambda built: increments([sustained_plan])[7], "frames rejected in the sustained PHY frame"))
+    info.append((word_of(final_quiet, 300), "PMA word index of the check after the sustained clear"))
+    for codeword in range(case.frame_cw):
+        info.append((lambda built, codeword=codeword: case.output.codeword_symbols[sustained_plan * case.frame_cw + codeword],
+                     "symbols corrected in each codeword of the sustained PHY frame"))
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "decoder_rate": case_decoder_rate,
@@ -1100,6 +1316,7 @@ CASES = {
     "overflow": case_overflow,
     "framer_enable": case_framer_enable,
     "trailer": case_trailer,
+    "counter_clear": case_counter_clear,
 }
 
 
@@ -1114,6 +1331,7 @@ def main(argv):
         case = CASES[name]()
         built = case.build()
         output = check(case, built)
+        case.output = output
         if case.limits:
             case.limits(built)
         info = write_case(case, built, output)

@@ -56,6 +56,7 @@ class ReceivedFrame:
     sfc: int
     pon_id: int
     codewords: list
+    psbd_hec_errors: int = 0
 
 
 @dataclass
@@ -104,6 +105,7 @@ def receive(words, frame_cw):
         sfc, sfc_status = structure(expected + 64)
         pon, pon_status = structure(expected + 128)
 
+        psbd_errors = 0
         if state == PRESYNC:
             if psync_match and sfc_status != hec.UNCORRECTABLE and sfc == (stored_sfc + 1) & MASK51:
                 state = SYNC
@@ -116,10 +118,8 @@ def receive(words, frame_cw):
         else:
             stored_sfc = (stored_sfc + 1) & MASK51
             misses = 0 if psync_match else misses + 1
-            if sfc_status == hec.UNCORRECTABLE:
-                result.psbd_hec_errors += 1
-            if pon_status == hec.UNCORRECTABLE:
-                result.psbd_hec_errors += 1
+            psbd_errors = int(sfc_status == hec.UNCORRECTABLE) + int(pon_status == hec.UNCORRECTABLE)
+            result.psbd_hec_errors += psbd_errors
             if misses == 2:
                 state = HUNT
                 result.sync_losses += 1
@@ -130,7 +130,7 @@ def receive(words, frame_cw):
         payload = from_bits(bits[expected + 8 * PSBD_BYTES:expected + length])
         clear = scrambler.scramble(payload, stored_pon, stored_sfc)
         codewords = [clear[i * CODEWORD_BYTES:(i + 1) * CODEWORD_BYTES] for i in range(frame_cw)]
-        result.frames.append(ReceivedFrame(expected, stored_sfc, stored_pon, codewords))
+        result.frames.append(ReceivedFrame(expected, stored_sfc, stored_pon, codewords, psbd_errors))
         expected += length
 
     return result

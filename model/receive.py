@@ -18,6 +18,21 @@ class Counters:
     sync_losses: int = 0
     bip_errors: int = 0
 
+    def add(self, other):
+        for name in self.__dataclass_fields__:
+            setattr(self, name, getattr(self, name) + getattr(other, name))
+
+
+COUNTERS = 13
+
+
+def counter_cycle(values, increments, clear_mask=0):
+    """One core cycle of the thirteen counters (0x040 to 0x070 in address order). A counter
+    whose COUNTER_CLEAR bit is one starts again from the increment of that cycle, so an event
+    in the cycle of the clear is counted after it. Bits above 12 are ignored."""
+    return [((0 if clear_mask >> n & 1 else value) + increment) & 0xFFFFFFFF
+            for n, (value, increment) in enumerate(zip(values, increments))]
+
 
 @dataclass
 class Output:
@@ -27,6 +42,8 @@ class Output:
     ploam: list = field(default_factory=list)
     counters: Counters = field(default_factory=Counters)
     sync_starts: list = field(default_factory=list)
+    frame_counters: list = field(default_factory=list)
+    codeword_symbols: dict = field(default_factory=dict)
 
 
 def codeword_index(frame_start_bit, codeword, codeword_ends):
@@ -45,11 +62,11 @@ def receive(words, frame_cw, attributes, keys, codeword_end_words):
     counters = output.counters
 
     framing = phy.receive(words, frame_cw)
-    counters.psbd_hec_errors = framing.psbd_hec_errors
     counters.sync_losses = framing.sync_losses
 
     for frame in framing.frames:
         output.sync_starts.append(frame.start_bit)
+        own = Counters(psbd_hec_errors=frame.psbd_hec_errors)
         base = codeword_index(frame.start_bit, 0, codeword_ends)
         for codeword in range(frame_cw):
             if codeword_index(frame.start_bit, codeword, codeword_ends) != base + codeword:
@@ -58,23 +75,26 @@ def receive(words, frame_cw, attributes, keys, codeword_end_words):
         # RS decoding
         data = bytearray()
         failed = []
-        for received in frame.codewords:
+        for codeword, received in enumerate(frame.codewords):
             corrected, symbols, uncorrectable = rs.decode(received)
             data += corrected[:rs.K]
             failed.append(uncorrectable)
+            output.codeword_symbols[base + codeword] = -1 if uncorrectable else symbols
             if uncorrectable:
-                counters.cw_uncorrectable += 1
+                own.cw_uncorrectable += 1
             elif symbols:
-                counters.cw_corrected += 1
-                counters.symbols_corrected += symbols
+                own.cw_corrected += 1
+                own.symbols_corrected += symbols
 
         # delineation, filter, decryption
         result = fs.delineate(bytes(data), failed, frame.sfc, attributes, round_keys)
-        counters.xgem_hec_errors += result.xgem_hec_errors
-        counters.frames_rejected += result.rejected
-        counters.bwmap_dropped += result.bwmap_dropped
-        counters.ploam_dropped += result.ploam_dropped
-        counters.bip_errors += int(result.bip_error)
+        own.xgem_hec_errors += result.xgem_hec_errors
+        own.frames_rejected += result.rejected
+        own.bwmap_dropped += result.bwmap_dropped
+        own.ploam_dropped += result.ploam_dropped
+        own.bip_errors += int(result.bip_error)
+        output.frame_counters.append(own)
+        counters.add(own)
 
         for delivered in result.frames:
             output.frames.append(delivered)
@@ -83,5 +103,7 @@ def receive(words, frame_cw, attributes, keys, codeword_end_words):
         for message in result.ploams:
             output.ploam += [int.from_bytes(message[4 * i:4 * i + 4], "big") for i in range(12)]
 
+    # the framer also counts the PSBd of the frame at which sync is lost, which is not received
+    counters.psbd_hec_errors = framing.psbd_hec_errors
     return output
 

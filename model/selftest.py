@@ -8,7 +8,7 @@ if __package__ in (None, ""):
     sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
     __package__ = "model"
 
-from model import aes, fs, generate, gf, hec, phy, rs, scrambler  # noqa: E402
+from model import aes, fs, generate, gf, hec, phy, receive, rs, scrambler  # noqa: E402
 
 failures = []
 
@@ -129,13 +129,37 @@ def check_round_trip():
         errors = [generate.random_errors(rng, 16) for _ in range(case.frame_cw)]
         case.add(generate.PhyPlan(frame, delivered=index > 0, errors=errors))
     built = case.build()
+    output = None
     try:
-        generate.check(case, built)
+        output = generate.check(case, built)
         passed = len(built.packets) > 0 and len(built.bwmap) == 4 and len(built.ploam) == 12
     except SystemExit as error:
         print(error)
         passed = False
     expect("round trip through the receive path", passed)
+
+    if output is not None:
+        total = receive.Counters()
+        for own in output.frame_counters:
+            total.add(own)
+        expect("counts of each PHY frame add up to the totals",
+               total == output.counters and len(output.frame_counters) == 4
+               and sum(1 for symbols in output.codeword_symbols.values() if symbols > 0) == output.counters.cw_corrected)
+
+
+def check_counter_clear():
+    values = [5, 7, 100, 3, 1, 2, 3, 4, 5, 6, 7, 8, 0xFFFFFFFF]
+    zero = [0] * receive.COUNTERS
+    cleared = receive.counter_cycle(values, zero, 0x1555)
+    expect("COUNTER_CLEAR bit n clears the counter at 0x040 + 4n only",
+           cleared == [0 if n % 2 == 0 else value for n, value in enumerate(values)])
+    expect("COUNTER_CLEAR ignores bits 31 to 13 and a write of zero",
+           receive.counter_cycle(values, zero, 0xFFFFE000) == values and receive.counter_cycle(values, zero, 0) == values)
+    event = [1, 0, 9] + [0] * (receive.COUNTERS - 3)
+    expect("an event in the cycle of the clear is counted after it",
+           receive.counter_cycle(values, event, 0x0005)[:3] == [1, 7, 9]
+           and receive.counter_cycle(receive.counter_cycle(values, event), zero, 0x0005)[:3] == [0, 7, 0])
+    expect("counters wrap at 32 bits", receive.counter_cycle(values, [1] * receive.COUNTERS)[12] == 0)
 
 
 def main():
@@ -145,6 +169,7 @@ def main():
     check_hec(rng)
     check_scrambler(rng)
     check_formats()
+    check_counter_clear()
     check_round_trip()
     if failures:
         print("{} check(s) failed".format(len(failures)))
