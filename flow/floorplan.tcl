@@ -1,5 +1,10 @@
 # Die and core sized from the netlist
 
+# Approved cells only
+# The stock step runs repair_timing with Vt swaps after this hook (REMOVE_ABC_BUFFERS
+# is 0) and sets no don't-use list of its own.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # Utilization is the specification's: standard-cell area over the core area
 # less the macros. Flops are counted at the size of their scan twins, which
 # scan_replace.tcl swaps in after this step.
