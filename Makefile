@@ -40,7 +40,6 @@ quick:
 	signoff run signoff/dstc.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/quick
 
 include flow/flow.mk
-include flow/release11.mk
 
 # constraints and taps of the placed design, judged by signoff before routing
 ci_early = signoff run signoff/dstc.toml --early $(DSTC_RESULTS)/3_3_place_gp.odb -j $(JOBS) --out build/signoff/early
@@ -77,7 +76,7 @@ DSTC_CLOCK_SPEF_SLOW ?= $(DSTC_SIGNED_RESULTS)/6_final.spef
 DSTC_CLOCK_SPEF_FAST ?= $(DSTC_SIGNED_RESULTS)/6_final.spef
 DSTC_CLOCK_REPORT ?= $(DSTC_ROOT)/build/clockrep
 
-.PHONY: clock-report views views-write views-release11
+.PHONY: clock-report views views-write
 clock-report: $(if $(filter $(DSTC_SIGNED_RESULTS)/6_final.odb,$(DSTC_CLOCK_ODB)),$(DSTC_SIGNED_STAGE))
 	$(call dstc_openroad,$(DSTC_CLOCK_REPORT)) RUN_SCRIPT=$(DSTC_ROOT)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_slow \
 	  DSTC_CLOCK_CORNER=slow DSTC_CLOCK_ODB=$(DSTC_CLOCK_ODB) DSTC_CLOCK_SDC=$(DSTC_CLOCK_SDC) \
@@ -100,7 +99,7 @@ DSTC_VIEWS ?= $(DSTC_ROOT)/build/views
 DSTC_VIEWS_THREADS ?= 2
 DSTC_VIEW_FILES = dstc.gds dstc.lef dstc.v dstc.sdc dstc_shift.sdc dstc_slow.lib dstc_fast.lib dstc_slow.spef dstc_fast.spef
 
-views: views-write views-release11
+views: views-write
 
 views-write: $(DSTC_DONT_USE) $(if $(filter $(DSTC_SIGNED_RESULTS)/6_final.odb,$(DSTC_VIEWS_ODB)),$(DSTC_SIGNED_STAGE))
 	rm -f $(addprefix $(DSTC_VIEWS)/,$(DSTC_VIEW_FILES))
@@ -123,33 +122,14 @@ views-write: $(DSTC_DONT_USE) $(if $(filter $(DSTC_SIGNED_RESULTS)/6_final.odb,$
 	  if [ ! -s $(DSTC_VIEWS)/$$view ]; then echo "views: $(DSTC_VIEWS)/$$view is missing or empty"; exit 1; fi; \
 	done; echo "views: $(DSTC_VIEW_FILES) in $(DSTC_VIEWS)"
 
-# Release 1.1's views, from the ECO's database
-DSTC_R11_VIEWS ?= $(DSTC_ROOT)/build/views/release11
-
-views-release11: $(DSTC_STAMPS)/release11.done
-	$(MAKE) --no-print-directory views-write DSTC_VIEWS=$(DSTC_R11_VIEWS) \
-	  DSTC_VIEWS_ODB=$(DSTC_R11_RESULTS)/6_final.odb DSTC_VIEWS_SPEF=$(DSTC_R11_RESULTS)/6_final.spef \
-	  DSTC_VIEWS_GDS=$(DSTC_R11_RESULTS)/6_final.gds
-
 # Cell-list audit of every netlist and database that the flow and the views wrote
 # Synthesis, the final netlist and database and the views' netlist are named,
 # so that a missing one fails; every other stage, and an ECO's variant, is found.
 DSTC_AUDIT_RESULTS ?= $(DSTC_WORK)/results/asap7/dstc
-# Release 1.1's netlists are named once its ECO has run.
-DSTC_AUDIT_RELEASE11 = $(if $(wildcard $(DSTC_STAMPS)/release11.done),\
-  $(addprefix $(DSTC_AUDIT_RESULTS)/release11/,6_0_edited.odb 6_1_fill.odb 6_final.v 6_final.odb) \
-  $(DSTC_AUDIT_RESULTS)/release11_synth/1_2_yosys.v)
 DSTC_AUDIT_FILES ?= $(sort $(addprefix $(DSTC_AUDIT_RESULTS)/base/,1_2_yosys.v 6_final.v 6_final.odb) \
-  $(DSTC_AUDIT_RELEASE11) $(wildcard $(DSTC_AUDIT_RESULTS)/*/*.v $(DSTC_AUDIT_RESULTS)/*/*.odb)) $(DSTC_VIEWS)/dstc.v \
-  $(if $(wildcard $(DSTC_STAMPS)/release11.done),$(DSTC_R11_VIEWS)/dstc.v)
+  $(wildcard $(DSTC_AUDIT_RESULTS)/*/*.v $(DSTC_AUDIT_RESULTS)/*/*.odb)) $(DSTC_VIEWS)/dstc.v
 DSTC_AUDIT_RUN ?= commit $(shell git rev-parse --short HEAD)
 DSTC_AUDIT_REPORT ?= $(DSTC_ROOT)/build/audit/cell_audit.txt
-
-# The ECO's window route on the flow's own small design: fails if the router's
-# rule check finds a routed net beside a held one (scripts/eco_window_test)
-.PHONY: eco-window-test
-eco-window-test:
-	bash scripts/eco_window_test/run.sh $(DSTC_ROOT)/build/eco_window_test
 
 # A frame across a codeword that the decoder dropped must not arrive with wrong
 # data and without pkt_error (scripts/codeword_drop); fails on release 1.0's RTL,

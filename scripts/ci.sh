@@ -47,8 +47,6 @@ source_lane() {
   step four_state make four-state
   step signoff_quick make quick JOBS="$CI_JOBS"
   step chien-par make chien-par CHIEN_PAR_VALUES="2 6"
-  step release11 make release11-quick JOBS="$CI_JOBS"
-  step eco_window make eco-window-test
   step codeword-drop make codeword-drop
 }
 
@@ -87,7 +85,7 @@ for result in build/ci/*.result; do
     failed=$((failed + 1))
   fi
 done
-for name in model cases unit four_state signoff_quick chien-par release11 global_place place early; do
+for name in model cases unit four_state signoff_quick chien-par global_place place early; do
   if [ ! -f "build/ci/$name.result" ]; then
     echo "$name            missing"
     failed=$((failed + 1))

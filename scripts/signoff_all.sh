@@ -81,14 +81,8 @@ finish_step() {
   record_step "$name" "$status"
 }
 
-# The level to GDS, then release 1.1's ECO on release 1.0's database
+# The level to GDS
 step flow make "$FLOW_TARGET"
-release11=0
-if [ "$VARIANT" = eco ]; then
-  release11=1
-  step flow_release11 make release11
-fi
-R11=build/flow/results/asap7/dstc/release11
 
 # The sign-off command: SIGNOFF PASS, or OPEN with every miss in signoff/pending
 # SIGNOFF_RECORD=1 writes the figures to runs/signoff.csv, for a run that moved them
@@ -97,17 +91,8 @@ record=()
 # Hand-off views first, since the sign-off command compares them with the
 # committed ones. The command then runs beside the own checks, which take few
 # threads.
-# Both runs of the command share the cores.
-if [ "$release11" = 1 ]; then
-  step views make views
-  signoff_jobs=$(( (JOBS + 1) / 2 ))
-  start_step signoff signoff run signoff/dstc.toml -D variant="$VARIANT" -j "$signoff_jobs" "${record[@]}" --out build/signoff/full
-  start_step signoff_release11 signoff run signoff/dstc_release11.toml -j "$signoff_jobs" "${record[@]}" \
-    --out build/signoff/release11
-else
-  step views make views-write
-  start_step signoff signoff run signoff/dstc.toml -D variant="$VARIANT" -j "$JOBS" "${record[@]}" --out build/signoff/full
-fi
+step views make views
+start_step signoff signoff run signoff/dstc.toml -D variant="$VARIANT" -j "$JOBS" "${record[@]}" --out build/signoff/full
 
 # Own checks on the final database and netlists
 step scan_shift python3 scripts/scan_shift_sim.py "$RESULTS/6_final.odb" \
@@ -118,19 +103,7 @@ step floorplan make flow-floorplan-check DSTC_CHECKED_ODB="$(pwd)/$RESULTS/6_fin
 step clock_report make clock-report
 step picture make flow-routed-picture
 
-# The same on release 1.1's database, with the patched RTL
-if [ "$release11" = 1 ]; then
-  step scan_shift_release11 python3 scripts/scan_shift_sim.py "$R11/6_final.odb" \
-    --chains "$R11/scan_chains_cts.tsv" --work build/signoff/own/scan_release11
-  step four_state_release11 bash scripts/four_state_reset.sh build/eco/src/rtl
-  step floorplan_release11 make flow-floorplan-check DSTC_CHECKED_ODB="$(pwd)/$R11/6_final.odb"
-  step clock_report_release11 make clock-report DSTC_CLOCK_ODB="$(pwd)/$R11/6_final.odb" \
-    DSTC_CLOCK_SDC="$(pwd)/$R11/6_final.sdc" DSTC_CLOCK_SPEF_SLOW="$(pwd)/$R11/6_final.spef" \
-    DSTC_CLOCK_SPEF_FAST="$(pwd)/$R11/6_final.spef" DSTC_CLOCK_REPORT="$(pwd)/build/clockrep/release11"
-  step picture_release11 make release11-picture
-fi
 finish_step signoff
-[ "$release11" = 1 ] && finish_step signoff_release11
 
 echo
 printf '%s\n' "${results[@]}"
