@@ -61,12 +61,13 @@ Ports
    * - ``pkt_bytes[2:0]``
      - out
      - ``core_clk``
-     - valid bytes in the last word, 0 means 8; 0 on other words
+     - valid bytes in the last word, 0 means 8; 0 on other words; free on an
+       added word of zeros
    * - ``pkt_error``
      - out
      - ``core_clk``
      - on the last word: a codeword that the frame touched failed, or the
-       frame was truncated
+       frame was truncated; 0 on other words
    * - ``pkt_last_fragment``
      - out
      - ``core_clk``
@@ -121,44 +122,71 @@ PMA input and frame sync
 
 ``rx_data`` is taken on every ``rx_clk`` edge; there is no valid signal. The
 framer hunts for the PSync at every bit offset and needs an exact match there.
-It then moves to pre-sync when the SFC and PON-ID structures of that PSBd are
-both correctable, and to sync when the PSync is found again exactly one PHY
-frame later (24 + 248 x ``FRAME_CW`` bytes) with both structures correctable;
-that frame is the first one delivered. If a structure is uncorrectable in
+It then moves to pre-sync, and to sync when the PSync is found again exactly one
+PHY frame later (24 + 248 x ``FRAME_CW`` bytes) with both structures of that
+PSBd correctable; the superframe counter and PON-ID are taken from that PSBd,
+and that frame is the first one delivered. If a structure is uncorrectable in
 pre-sync the framer stays there and tries the next frame, and a missed PSync
 returns it to hunt. In pre-sync and sync the PSync at the expected place may
-have up to two bit errors. In sync a missed PSync is counted as a miss but its
-frame is still delivered; the second miss in a row returns the framer to hunt
-(``SYNC_LOSSES``) and that frame is lost. In sync the descrambler is loaded from
-the local superframe counter and the stored PON-ID, so an uncorrectable SFC or
-PON-ID costs no payload; the received fields are decoded and counted
-(``PSBD_HEC_ERRORS``) but not compared. ``CONTROL[0]`` low holds the framer in
-hunt.
+have up to two bit errors. ``CONTROL[0]`` low holds the framer in hunt. After
+it is set, the hunt takes only PSyncs that reach the framer from then on.
+
+In sync the local superframe counter steps at every PHY frame, and the
+descrambler is loaded from it and the stored PON-ID, so an uncorrectable SFC or
+PON-ID costs no payload. The received PON-ID is not compared. Either of the
+following returns the framer to hunt as a loss of sync (``SYNC_LOSSES``,
+``IRQ_STATUS[0]``):
+
+- A missed PSync is counted as a miss but its frame is still delivered; the
+  second miss in a row loses sync, and that frame is lost.
+- Each correctable received SFC is compared with the local counter for its PHY
+  frame. A disagreement counts a mismatch, an agreement clears the count, and an
+  uncorrectable SFC leaves it as it is. The second mismatch in a row loses sync,
+  and that frame is lost. The count is cleared on entering sync.
 
 Packet output
 -------------
 
 Each accepted XGEM frame leaves as its payload of ``pli`` bytes in
 ``ceil(pli/8)`` words, with the header and the pad bytes removed and the payload
-decrypted. A frame's last word leaves only after the decoding status of every
-codeword that the frame touched is known, so ``pkt_error`` on that word is
-final. A frame is not held until it is complete: its earlier words leave as soon
-as they are decoded, so the packet buffer must be ready to discard a frame that
-ends with ``pkt_error``. The payload data of such a frame can be wrong where a
-failed codeword was miscorrected, but its length and sideband are exact.
-``pkt_eof`` and ``pkt_bytes`` belong to each XGEM frame; a packet that the OLT
-fragmented arrives as several frames on one Port-ID, and ``pkt_last_fragment``
-tells the last of them.
+decrypted. A frame with ``pli`` = 0 is idle and is discarded by the delineator,
+so it is neither looked up nor counted. A frame's last word leaves only after
+the decoding status of every codeword that the frame touched is known, so
+``pkt_error`` on that word is final. A frame is not held until it is complete:
+its earlier words leave as soon as they are decoded, so the packet buffer must
+be ready to discard a frame that ends with ``pkt_error``. ``pkt_eof`` and
+``pkt_bytes`` belong to each XGEM frame; a packet that the OLT fragmented
+arrives as several frames on one Port-ID, and ``pkt_last_fragment`` tells the
+last of them.
 
-Frames are delivered in the order in which they were received. A frame is
-dropped (``FRAMES_DROPPED``) when it fits the 512-word FIFO but not its free
-space at the time its header arrives. A frame longer than the FIFO is written
-behind earlier frames as space frees and starts to leave when it reaches the
-head; it is truncated (``FRAMES_TRUNCATED``) only when the FIFO is full. A
-truncated frame, and a frame that the delineator had to cut short at the FS
-trailer or at a lost codeword, ends with an added word of zeros that carries
-``pkt_eof`` and ``pkt_error``. At most four such frames wait in the FIFO at a
-time; while four wait, new frames are dropped and counted.
+A codeword whose Berlekamp-Massey register length exceeds 16 fails as the
+key-equation solver ends, and no correction is written into it, so its data
+leave the decoder as received. Any other failed codeword can carry wrong
+corrections, because its failure is known only after its data has left the
+decoder. Where one falls on an XGEM header, that frame can come out with another
+length or sideband, and the rest of its FS frame can be lost or delineated
+wrongly (``XGEM_HEC_ERRORS``). Every frame that touches a failed codeword ends
+with ``pkt_error``.
+
+Frames are delivered in the order in which they were received. In the FIFO a
+frame takes its data words and two more, and it fits the FIFO when that total
+is at most 512 words. A frame is dropped (``FRAMES_DROPPED``) when it fits the
+FIFO but not its free space at the time its header arrives. A frame longer than
+the FIFO is written behind earlier frames as space frees and starts to leave
+when it reaches the head; it is truncated (``FRAMES_TRUNCATED``) only when the
+FIFO is full. A truncated frame, and a frame that the delineator had to cut
+short at the FS trailer or at a lost codeword, ends with an added word of zeros
+that carries ``pkt_eof`` and ``pkt_error``. At most four such frames wait in the
+FIFO at a time; while four wait, new frames are dropped and counted.
+
+A codeword that finds no decoder buffer slot is dropped (``CW_DROPPED``) and
+ends delineation of its FS frame. A frame in progress ends at the gap with the
+added word of zeros. A BWmap or PLOAM cut by the gap is dropped and counted
+(``BWMAP_DROPPED``, ``PLOAM_DROPPED``), and the rest of the FS frame is
+discarded. Delineation resumes at the next FS frame start, so a drop of an FS
+frame's first codeword discards that whole FS frame. An uncorrectable HLend ends
+delineation of its FS frame, BWmap and PLOAMs included, and counts only in
+``XGEM_HEC_ERRORS``.
 
 BWmap output
 ------------
@@ -166,13 +194,17 @@ BWmap output
 Each allocation structure of an FS frame's BWmap leaves as one beat, the first
 with ``bwm_sof``. A BWmap is released only after every codeword that holds it
 decoded; if one failed, or the 128-entry queue has no room, the allocations are
-dropped and counted in ``BWMAP_DROPPED``.
+dropped and counted in ``BWMAP_DROPPED``. A BWmap that a loss of sync, a framer
+disable or a ``FRAME_CW`` change cuts off is dropped and counted, at the latest
+when the next BWmap arrives.
 
 Registers
 ---------
 
 APB addresses are byte addresses; every register is 32 bits and word aligned.
 An unmapped address reads zero and its write is ignored, with ``apb_slverr`` low.
+Bits outside a register's fields, and every WO register, read zero. Writes to RO
+registers and to bits outside the fields are ignored, with ``apb_slverr`` low.
 Counters are 32 bits and wrap. They clear on core reset and, one by one, through
 ``COUNTER_CLEAR``.
 
@@ -186,7 +218,12 @@ offset  name                type  reset       meaning
                                               [2] attribute table clear in progress,
                                               [3] key expansion busy
 0x010   SFC_LOW             RO    0           local superframe counter [31:0]
-0x014   SFC_HIGH            RO    0           [18:0] local superframe counter [50:32]
+0x014   SFC_HIGH            RO    0           [18:0] local superframe counter [50:32];
+                                              the two halves are not latched together,
+                                              so a carry between the two reads (once in
+                                              2^32 PHY frames) gives a torn value; read
+                                              SFC_HIGH again after SFC_LOW and repeat on
+                                              a change
 0x018   PON_ID_LOW          RO    0           stored PON-ID [31:0]
 0x01C   PON_ID_HIGH         RO    0           [18:0] stored PON-ID [50:32]
 0x020   IRQ_STATUS          W1C   0           [0] sync lost, [1] uncorrectable codeword,
@@ -198,25 +235,33 @@ offset  name                type  reset       meaning
 0x040   CW_CORRECTED        RO    0           codewords with at least one corrected symbol
 0x044   CW_UNCORRECTABLE    RO    0           codewords that failed
 0x048   SYMBOLS_CORRECTED   RO    0           corrected symbols
-0x04C   PSBD_HEC_ERRORS     RO    0           uncorrectable SFC or PON-ID structures
+0x04C   PSBD_HEC_ERRORS     RO    0           uncorrectable SFC or PON-ID structures of
+                                              every PSBd from the one at which hunt found
+                                              the PSync, in pre-sync and in sync
 0x050   XGEM_HEC_ERRORS     RO    0           uncorrectable XGEM headers and HLend
 0x054   FRAMES_DROPPED      RO    0           XGEM frames dropped by the output FIFO
 0x058   FRAMES_TRUNCATED    RO    0           long frames ended early with ``pkt_error``
 0x05C   FRAMES_REJECTED     RO    0           frames rejected by the Port-ID filter or key index 3
-0x060   BWMAP_DROPPED       RO    0           BWmaps dropped (failed codeword or full queue)
-0x064   PLOAM_DROPPED       RO    0           PLOAMs dropped (failed codeword or full mailbox)
+0x060   BWMAP_DROPPED       RO    0           BWmaps dropped (failed codeword, full queue
+                                              or cut off)
+0x064   PLOAM_DROPPED       RO    0           PLOAMs dropped (failed codeword, full mailbox
+                                              or cut by a dropped codeword)
 0x068   SYNC_LOSSES         RO    0           transitions from sync to hunt
 0x06C   BIP_ERRORS          RO    0           FS frames whose BIP-32 did not match
 0x070   CW_DROPPED          RO    0           codewords that found no decoder buffer slot
+                                              (*Packet output*)
 0x100   PORT_ID_INDEX       RW    0           [15:0] Port-ID for the next table access
 0x104   PORT_ID_ATTR        RW    0           [1:0] attribute of that Port-ID; a write is a
                                               read-modify-write of its 256-bit word, a read
                                               returns the stored field
 0x200   KEY_WORD0..3        WO    0           0x200 to 0x20C, key bits [127:96] to [31:0]
 0x210   KEY_CONTEXT         WO    0           [2:0] context; a write starts the expansion of
-                                              KEY_WORD0..3 into that context (STATUS[3])
+                                              KEY_WORD0..3 into that context (STATUS[3]);
+                                              KEY_WORD0..3 are taken as they are at this
+                                              write
 0x300   PLOAM_STATUS        RO    0           [4:0] messages waiting, [11:8] head slot
-0x304   PLOAM_RELEASE       WO    0           any write frees the head slot
+0x304   PLOAM_RELEASE       WO    0           any write frees the head slot; with no
+                                              message waiting it has no effect
 0x340   PLOAM_DATA0..11     RO    0           0x340 to 0x36C, bytes 0 to 47 of the head
                                               message, big-endian within each word
 ======  ==================  ====  ==========  ==========================================
@@ -299,10 +344,12 @@ after the pin rises.
        An APB access while the core is in reset ends with ``apb_slverr`` and
        has no effect; one that started before the assertion may or may not
        have taken effect. An access in the first cycle after the release is
-       served normally and reads reset values.
+       served normally and reads reset values, except ``STATUS[2]``, which
+       stays high until the table clear ends.
    * - ``rx_rst_n``
      - Holds both rx FIFO pointers at zero; the framer sees no words and loses
-       sync after two missing PSyncs. Nothing else changes.
+       sync after two missing PSyncs, or after two SFC mismatches where the
+       words lost make whole PHY frames. Nothing else changes.
    * - ``presetn``
      - Clears the APB bridge and ``irq`` only. An access in flight at the
        assertion may or may not take effect. The core keeps its registers,

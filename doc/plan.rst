@@ -30,7 +30,9 @@ Data path
    * - ``framer``
      - PSync hunt over all 16 bit offsets, hunt, pre-sync and sync states,
        frame length in codewords from ``FRAME_CW``, SFC and PON-ID corrected by
-       ``hec_decoder``, descrambler.
+       ``hec_decoder``, descrambler. The received fields acquire sync. In sync
+       each correctable SFC is compared with the local superframe counter, and
+       the second mismatch in a row returns the framer to hunt.
      - In sync the descrambler is loaded from the local superframe counter and
        the stored PON-ID, so an uncorrectable HEC costs no payload.
    * - ``rs_syndrome``
@@ -46,8 +48,10 @@ Data path
      - About 35 cycles with load and unload.
    * - ``rs_chien_forney``
      - Chien search pre-initialised for the shortened code, ``CHIEN_PAR``
-       positions a cycle, Forney with a 256-entry inverse table; failure when
-       the root count differs from the locator degree.
+       positions a cycle, Forney with a 256-entry inverse table. A codeword
+       whose solver register length exceeds 16 fails as the solver ends and
+       gets no correction; any other fails when the root count differs from
+       the locator degree.
      - Exactly 248/``CHIEN_PAR`` cycles a codeword (62 at 4).
    * - ``xgem_delineator``
      - Drops parity, parses HLend, BWmap and PLOAMs, delineates XGEM frames on
@@ -151,12 +155,12 @@ codeword (124 cycles in, 35 in the solver and 124 in the Chien stage at
 That sizing leaves out the Chien stage's wait on AES. With encrypted
 payload back to back at the decoder rate, above line rate, each codeword
 stays about 24 cycles longer than the one before, and after about 11 such
-codewords a codeword finds no slot and is dropped (run ``codeword-drop-1``,
-*Codeword drop* in the run records). The frame across a codeword dropped in
-the middle of an FS frame then arrives without ``pkt_error``, against
-*Sakhalin-DSTC interface*, *Packet output*. This is an open miss of release
-1.0 and 1.1, listed in ``signoff/pending`` as ``codeword-drop``; at line
-rate no drop was seen.
+codewords a codeword finds no slot and is dropped (run ``codeword-drop-1``).
+The drop is passed on to the delineator, which ends the frame in progress at
+the gap with ``pkt_error`` and discards the rest of that FS frame, as
+*Sakhalin-DSTC interface*, *Packet output* gives it. At line rate AES keeps
+up, key expansions included, so the waits do not add up and no codeword is
+dropped.
 
 Memories
 --------
