@@ -10,9 +10,8 @@ nine SRAM macros, closed at 941 ps on ``core_clk`` at the slow corner (SS,
 0.63 V, 100 C) and for hold also at the fast corner.
 
 The formats on the line, the interfaces between units and the register map are
-fixed in *Unit interfaces and formats* (``doc/units.rst``). The ports and the
-behaviour seen from outside are in ``doc/interface.rst``, and the tests in
-``doc/verification.rst``.
+fixed in *Unit interfaces and formats*. The ports and the behaviour seen from
+outside are in *Sakhalin-DSTC interface*, and the tests in *Verification plan*.
 
 Data path
 ---------
@@ -232,8 +231,8 @@ it, so every functional flop has a scan twin. A reset of one domain alone leaves
 the others consistent: the rx FIFO holds both pointers at zero while either
 ``rx_rst_n`` or ``core_rst_n`` is active and the framer returns to hunt; the APB
 bridge answers every access with ``apb_slverr`` while the core is in reset; and
-``presetn`` alone clears only the bridge and ``irq``. ``doc/interface.rst`` gives
-each case.
+``presetn`` alone clears only the bridge and ``irq``. *Sakhalin-DSTC interface*,
+*Resets*, gives each case.
 
 
 Test
@@ -307,9 +306,10 @@ one a column more where the remainder is odd. The die area is a locked goal of
 the specification (at most 28,666 um2), which is this outline at 56% for the
 frozen RTL.
 
-Synthesis keeps the RTL's register names and state codes (``runs/rtl_check.rst``),
-which gives 10,060.7 um2 of cells (scan twins counted) against 10,053.0 um2 at
-release-1, and 8,716.0 um2 of macros. The derivation runs as follows:
+Synthesis keeps the RTL's register names and state codes (run record
+*Sign-off rtl check and register names*), which gives 10,060.7 um2 of cells
+(scan twins counted) against 10,053.0 um2 at release-1, and 8,716.0 um2 of
+macros. The derivation runs as follows:
 
 =====================================  ===========================================
 core area                              10,060.7 / 0.56 + 8,716.0 = 26,681.5 um2
