@@ -10,9 +10,8 @@ nine SRAM macros, closed at 941 ps on ``core_clk`` at the slow corner (SS,
 0.63 V, 100 C) and for hold also at the fast corner.
 
 The formats on the line, the interfaces between units and the register map are
-fixed in *Unit interfaces and formats* (``doc/units.rst``). The ports and the
-behaviour seen from outside are in ``doc/interface.rst``, and the tests in
-``doc/verification.rst``.
+fixed in *Unit interfaces and formats*. The ports and the behaviour seen from
+outside are in *Sakhalin-DSTC interface*, and the tests in *Verification plan*.
 
 Data path
 ---------
@@ -30,7 +29,9 @@ Data path
    * - ``framer``
      - PSync hunt over all 16 bit offsets, hunt, pre-sync and sync states,
        frame length in codewords from ``FRAME_CW``, SFC and PON-ID corrected by
-       ``hec_decoder``, descrambler.
+       ``hec_decoder``, descrambler. The received fields acquire sync. In sync
+       each correctable SFC is compared with the local superframe counter, and
+       the second mismatch in a row returns the framer to hunt.
      - In sync the descrambler is loaded from the local superframe counter and
        the stored PON-ID, so an uncorrectable HEC costs no payload.
    * - ``rs_syndrome``
@@ -46,8 +47,10 @@ Data path
      - About 35 cycles with load and unload.
    * - ``rs_chien_forney``
      - Chien search pre-initialised for the shortened code, ``CHIEN_PAR``
-       positions a cycle, Forney with a 256-entry inverse table; failure when
-       the root count differs from the locator degree.
+       positions a cycle, Forney with a 256-entry inverse table. A codeword
+       whose solver register length exceeds 16 fails as the solver ends and
+       gets no correction; any other fails when the root count differs from
+       the locator degree.
      - Exactly 248/``CHIEN_PAR`` cycles a codeword (62 at 4).
    * - ``xgem_delineator``
      - Drops parity, parses HLend, BWmap and PLOAMs, delineates XGEM frames on
@@ -151,12 +154,12 @@ codeword (124 cycles in, 35 in the solver and 124 in the Chien stage at
 That sizing leaves out the Chien stage's wait on AES. With encrypted
 payload back to back at the decoder rate, above line rate, each codeword
 stays about 24 cycles longer than the one before, and after about 11 such
-codewords a codeword finds no slot and is dropped (run ``codeword-drop-1``,
-*Codeword drop* in the run records). The frame across a codeword dropped in
-the middle of an FS frame then arrives without ``pkt_error``, against
-*Sakhalin-DSTC interface*, *Packet output*. This is an open miss of release
-1.0 and 1.1, listed in ``signoff/pending`` as ``codeword-drop``; at line
-rate no drop was seen.
+codewords a codeword finds no slot and is dropped (run ``codeword-drop-1``).
+The drop is passed on to the delineator, which ends the frame in progress at
+the gap with ``pkt_error`` and discards the rest of that FS frame, as
+*Sakhalin-DSTC interface*, *Packet output* gives it. At line rate AES keeps
+up, key expansions included, so the waits do not add up and no codeword is
+dropped.
 
 Memories
 --------
@@ -228,8 +231,8 @@ it, so every functional flop has a scan twin. A reset of one domain alone leaves
 the others consistent: the rx FIFO holds both pointers at zero while either
 ``rx_rst_n`` or ``core_rst_n`` is active and the framer returns to hunt; the APB
 bridge answers every access with ``apb_slverr`` while the core is in reset; and
-``presetn`` alone clears only the bridge and ``irq``. ``doc/interface.rst`` gives
-each case.
+``presetn`` alone clears only the bridge and ``irq``. *Sakhalin-DSTC interface*,
+*Resets*, gives each case.
 
 
 Test
@@ -303,9 +306,10 @@ one a column more where the remainder is odd. The die area is a locked goal of
 the specification (at most 28,666 um2), which is this outline at 56% for the
 frozen RTL.
 
-Synthesis keeps the RTL's register names and state codes (``runs/rtl_check.rst``),
-which gives 10,060.7 um2 of cells (scan twins counted) against 10,053.0 um2 at
-release-1, and 8,716.0 um2 of macros. The derivation runs as follows:
+Synthesis keeps the RTL's register names and state codes (run record
+*Sign-off rtl check and register names*), which gives 10,060.7 um2 of cells
+(scan twins counted) against 10,053.0 um2 at release-1, and 8,716.0 um2 of
+macros. The derivation runs as follows:
 
 =====================================  ===========================================
 core area                              10,060.7 / 0.56 + 8,716.0 = 26,681.5 um2
