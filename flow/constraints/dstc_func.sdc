@@ -77,6 +77,11 @@ if {[info exists ::dstc_leave_test_free] && $::dstc_leave_test_free} {
   set outside [at_mean_arrival core_clk]
   set_input_delay {*}$outside -max 0 [get_ports {scan_en test_mode}]
   set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]
+  # The valid, ready and interrupt outputs are gated with their domain's reset, which in
+  # test mode comes straight from the pin. Function mode holds that bypass off and shift
+  # mode times it, so the flow does not time these pins to the outputs.
+  set_false_path -from [get_ports {test_mode core_rst_n presetn}] \
+    -to [get_ports {pkt_valid bwm_valid apb_ready apb_slverr irq}]
 }
 
 # Asynchronous resets
