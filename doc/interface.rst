@@ -149,8 +149,7 @@ Packet output
 
 Each accepted XGEM frame leaves as its payload of ``pli`` bytes in
 ``ceil(pli/8)`` words, with the header and the pad bytes removed and the payload
-decrypted. A frame with ``pli`` = 0 is idle and is discarded by the delineator,
-so it is neither looked up nor counted. A frame's last word leaves only after
+decrypted. A frame's last word leaves only after
 the decoding status of every codeword that the frame touched is known, so
 ``pkt_error`` on that word is final. A frame is not held until it is complete:
 its earlier words leave as soon as they are decoded, so the packet buffer must
@@ -175,7 +174,8 @@ FIFO but not its free space at the time its header arrives. A frame longer than
 the FIFO is written behind earlier frames as space frees and starts to leave
 when it reaches the head; it is truncated (``FRAMES_TRUNCATED``) only when the
 FIFO is full. A truncated frame, and a frame that the delineator had to cut
-short at the FS trailer or at a lost codeword, ends with an added word of zeros
+short at the FS trailer or at a lost codeword, keeps its bytes before the cut
+and ends with an added word of zeros
 that carries ``pkt_eof`` and ``pkt_error``. At most four such frames wait in the
 FIFO at a time; while four wait, new frames are dropped and counted.
 
@@ -183,10 +183,11 @@ A codeword that finds no decoder buffer slot is dropped (``CW_DROPPED``) and
 ends delineation of its FS frame. A frame in progress ends at the gap with the
 added word of zeros. A BWmap or PLOAM cut by the gap is dropped and counted
 (``BWMAP_DROPPED``, ``PLOAM_DROPPED``), and the rest of the FS frame is
-discarded. Delineation resumes at the next FS frame start, so a drop of an FS
-frame's first codeword discards that whole FS frame. An uncorrectable HLend ends
-delineation of its FS frame, BWmap and PLOAMs included, and counts only in
-``XGEM_HEC_ERRORS``.
+discarded, an XGEM header split by the gap without a count. Delineation resumes
+at the next FS frame start, so a drop of an FS frame's first codeword discards
+that whole FS frame, and an FS frame with a gap gets no BIP-32 verdict. A
+codeword that a loss of sync cuts off ends its FS frame the same way, without a
+count in ``CW_DROPPED``.
 
 BWmap output
 ------------
@@ -290,11 +291,12 @@ follows.
        is cleared after core reset (``STATUS[2]``), headers are rejected and
        counted, and table accesses wait.
    * - Key RAMs
-     - The key schedule writes a round key only in a cycle in which the round
-       loop does not read; between two blocks the cipher gives one start cycle
-       to a waiting write, so a block takes 12 cycles instead of 11 during an
-       expansion. An expansion can take up to 11 blocks under steady encrypted
-       traffic; ``STATUS[3]`` is high for its whole length. A block that reads
+     - The key schedule writes a round key only in a cycle in which the cipher
+       neither reads a round key nor starts a block, so an expansion never slows
+       the keystream (a block every 11 cycles). An expansion needs 11 such
+       cycles. Under encrypted traffic at line rate it ends within about 11
+       blocks, and while blocks run back to back it waits until they pause.
+       ``STATUS[3]`` is high for its whole length. A block that reads
        a context while it is being rewritten gets an undefined keystream, so
        software rewrites only the key index that is not in use. A write of
        ``KEY_CONTEXT`` during an expansion restarts it with the new key and

@@ -3,8 +3,8 @@ Unit interfaces and formats
 
 This page fixes the formats on the line and the interfaces between the units, so
 that each unit, the reference model and the testbench are written against the same
-definitions. The plan (doc/plan.rst) explains why the units look as they do, and
-doc/interface.rst gives the ports and registers seen from outside.
+definitions. The plan explains why the units look as they do, and
+*Sakhalin-DSTC interface* gives the ports and registers seen from outside.
 
 Conventions
 -----------
@@ -67,13 +67,17 @@ FS frame
    - XGEM frames up to the trailer. Header (8 bytes): ``{pli[13:0],
      key_index[1:0], port_id[15:0], options[17:0], last_fragment, hec[12:0]}``.
      The payload is ``pli`` bytes padded with zeros to a multiple of 4. A frame
-     with ``pli`` = 0 is idle and is discarded. Where fewer than 8 bytes are left
+     with ``pli`` = 0 is idle and is discarded by the delineator, so it is
+     neither looked up nor counted. Where fewer than 8 bytes are left
      before the trailer they are padding.
    - FS trailer: the last 4 bytes, BIP-32, the XOR of all earlier 4-byte words of
      the FS frame.
 
    An XGEM header whose HEC is uncorrectable ends delineation for the rest of
-   that FS frame (counted). A header never crosses the trailer, but any field can
+   that FS frame (counted). An uncorrectable HLend ends delineation of its FS
+   frame, BWmap and PLOAMs included, and counts only in ``XGEM_HEC_ERRORS``. A
+   gap mark ends delineation too, and it starts again at the next FS frame's
+   first codeword. A header never crosses the trailer, but any field can
    cross a codeword boundary, a header included (held until its second half
    arrives).
 
@@ -107,17 +111,22 @@ Internal streams
    ``fr_tag[52:0] = {sof, eof, sfc[50:0]}``, valid with ``fr_first``. ``sof``
    marks the first codeword of a PHY frame and ``eof`` the last. Only frames
    received in sync are passed on. No back pressure; a codeword that finds no
-   free buffer slot is dropped and counted.
+   free buffer slot is dropped and counted, and so is one that a new first word
+   cuts off (loss of sync). The next codeword that takes a slot carries a gap
+   mark.
 
 ``rs_decoder`` to ``xgem_delineator``
    ``dec_valid``, ``dec_ready``, ``dec_data[63:0]``, ``dec_status``,
-   ``dec_first``, ``dec_tag[52:0]`` (with ``dec_first``). Each codeword gives 27
+   ``dec_first``, ``dec_tag[52:0]`` and ``dec_gap`` (both with ``dec_first``;
+   ``dec_gap`` marks a codeword that follows a dropped one). Each codeword gives 27
    data beats (``dec_status`` = 0, corrected data, the first with
    ``dec_first``), then one status beat (``dec_status`` = 1) with
    ``dec_data[0]`` = uncorrectable and ``dec_data[15:8]`` = symbols corrected
-   (parity symbols included). The decoder learns that a codeword failed only when
-   its Chien pass ends, after its data beats have left, so the data of an
-   uncorrectable codeword can carry wrong corrections at the positions found.
+   (parity symbols included). A codeword whose Berlekamp-Massey register length
+   is above 16 is known to fail when the key-equation solver ends, and its data
+   beats leave as received. Otherwise the decoder learns that a codeword failed
+   only when its Chien pass ends, after its data beats have left, so its data can
+   carry wrong corrections at the positions found.
 
 ``xgem_delineator`` to ``portid_filter`` to ``aes_ctr`` to ``out_fifo``
    The frame stream: ``valid``, ``ready``, ``kind[1:0]``, ``data[63:0]``,
@@ -135,10 +144,12 @@ Internal streams
      first one after its last word. Where a word or a header spans codewords k
      and k+1 and k failed, the delineator adds a failed status beat right after
      that word or header, because k's own beat came before it.
-   - A frame that runs into the FS trailer, or whose FS frame lost its last
-     codeword, is ended by a zero payload word with ``last`` set and ``bytes``
-     = 0, followed by a failed status beat; the output FIFO ends it with
-     ``pkt_error``.
+   - kind 3, end word: zero data. A frame that runs into the FS trailer, into
+     the next FS frame's start or into a gap mark is ended by it, after the
+     frame's bytes before the cut (the last word possibly half filled), and a
+     failed status beat follows. The Port-ID filter drops it with a rejected
+     frame, ``aes_ctr`` never XORs keystream into it, and the output FIFO ends
+     the frame with the added word of zeros and ``pkt_error``.
 
    ``aes_ctr`` XORs the keystream into payload words of frames with ``crypt``
    set and passes every other beat at one a cycle.
