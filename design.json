@@ -89,7 +89,12 @@
       "+test=overflow",
       "+test=framer_enable",
       "+test=trailer",
-      "+test=counter_clear"
+      "+test=counter_clear",
+      "+test=sfc_jump",
+      "+test=sfc_miscorrect",
+      "+test=sfc_rx_reset",
+      "+test=failed_locator",
+      "+test=key_churn"
     ]
   },
   "spec": "doc/plan.rst",

@@ -246,6 +246,57 @@ equivalent, 1 set aside) and 17 of 20 in control logic (run
 ``release11-func``). One mutant of that draw lies in the new clear term and is
 caught. The figures below are release 1.0's.
 
+Superframe counter, failed locators and key expansion
+-----------------------------------------------------
+
+Five runs cover the framer's check of the received superframe counter
+(*Sakhalin-DSTC interface*, *PMA input and frame sync*), codewords that fail with a
+register length above t (*Packet output*), and AES while key expansions follow each
+other (*Shared resources*). The testbench's own document describes them
+(*Top-level testbench*, *Runs*), and the cases' README gives how their streams are
+drawn. Their expected files come from the model, which leaves sync at the second
+correctable SFC in a row that disagrees with the local counter. The generator's own
+check was seen to fail on a scratch copy of the model without that rule ("PHY frames
+received in sync [1, 2, 3, 4, 5, 6, 7, 8, 9] differ from the plan [1, 2, 3, 4, 7, 8,
+9]" for sfc_jump).
+
+Each run was seen to fail on the RTL of commit 0541346:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - run
+     - errors on the RTL of 0541346
+     - seconds
+   * - sfc_jump
+     - "SYNC_LOSSES reads 0, expected 1", "CW_UNCORRECTABLE reads 18, expected
+       3", and no frame after the jump arrives (23 of 53 lost)
+     - 0.5
+   * - sfc_miscorrect
+     - "SYNC_LOSSES reads 1, expected 2", "CW_UNCORRECTABLE reads 18, expected
+       6", and no frame after the miscorrected SFC arrives (19 of 53 lost)
+     - 0.5
+   * - sfc_rx_reset
+     - "SYNC_LOSSES reads 0, expected 1", "CW_UNCORRECTABLE reads 17, expected
+       5", and no frame after the rx reset arrives (20 of 39 lost)
+     - 0.5
+   * - failed_locator
+     - "expected frame 22 (Port-ID 1301, 3 words, codewords 9 to 9) was not
+       delivered" and the 8 frames after it in that FS frame, "XGEM_HEC_ERRORS
+       reads 1, expected 0"
+     - 0.4
+   * - key_churn
+     - "CW_DROPPED reads 1, expected 0", then a frame with wrong data and
+       ``pkt_error`` low ("packet mismatch, received frame of 1 words (Port-ID
+       9601) against expected frame 3085"), 636 of 3,766 frames lost
+     - 1.5
+
+The seconds are those of ``scripts/run_bench.sh``, in which the seventeen runs of
+``design.json`` take 17.4 s together on that RTL. Without the ``KEY_CONTEXT``
+writes, the key_churn case passes on the same RTL (run as an ordinary case with
+random ``pkt_ready``), so its failure comes from the key expansions.
+
 Project checks
 --------------
 
@@ -261,9 +312,10 @@ seen to fail once on a bad input, made in a scratch copy under ``build/``.
      - bad input that made it fail
    * - ``model/selftest.py``
      - the model against FIPS-197 vectors, the code generators, round trips,
-       the counter clear rule
+       the counter clear rule, the framer's check of the received SFC
      - one byte of the C.1 expected value changed; a clear that wins over the
-       event of its cycle; bit n + 1 clearing counter n
+       event of its cycle; bit n + 1 clearing counter n; a framer that ignores
+       a disagreeing SFC
    * - ``model/generate.py`` (its own check)
      - the model's receive path returns what was built
      - one more bit flipped in a codeword that already had 16 errors

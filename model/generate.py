@@ -9,7 +9,7 @@ if __package__ in (None, ""):
     sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
     __package__ = "model"
 
-from model import aes, fs, gf, phy, receive, rs  # noqa: E402
+from model import aes, fs, gf, hec, phy, receive, rs  # noqa: E402
 
 CASES_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 
@@ -166,6 +166,9 @@ class Case:
         return plan
 
     # stream
+    def line_sfc(self, index):
+        return (self.sfc0 + index) & phy.MASK51
+
     def build(self):
         rng = self.rng
         round_keys = {ctx: aes.expand_key(key) for ctx, key in self.keys.items()}
@@ -176,7 +179,7 @@ class Case:
         built = Built(words=[], codeword_ends=codeword_ends, frame_starts=frame_starts)
 
         for index, plan in enumerate(self.plans):
-            sfc = (self.sfc0 + index) & phy.MASK51
+            sfc = self.line_sfc(index)
             data = fs.build(plan.fs, self.fs_size, sfc, self.attributes, round_keys)
             codewords = []
             received = bytearray()
@@ -260,6 +263,8 @@ class Case:
 
 
 def check(case, built):
+    if isinstance(case, DisturbedCase):
+        return case.verify(built)
     output = receive.receive(built.words, case.frame_cw, case.attributes, case.keys, built.codeword_ends)
     problems = []
     delivered_starts = [built.frame_starts[i] for i, plan in enumerate(case.plans) if plan.delivered]
@@ -1318,6 +1323,361 @@ CASES = {
     "trailer": case_trailer,
     "counter_clear": case_counter_clear,
 }
+
+
+# Superframe counter checked in sync, failed locators longer than t, and key expansions
+# under the shortest encrypted frames
+
+class Unsuitable(Exception):
+    """The drawn stream does not give the planned outcome, so the next seed is tried."""
+
+
+def syndromes_of(errors):
+    """Syndromes of an error pattern given as {position: value}, byte 0 being x^247."""
+    result = []
+    for j in range(rs.PARITY):
+        value = 0
+        for position, error in errors.items():
+            value ^= gf.mul(error, gf.power(j * (rs.N - 1 - position)))
+        result.append(value)
+    return result
+
+
+def chien_roots(received):
+    """Byte positions at which the Chien search finds a root of the codeword's locator."""
+    syndrome = rs.syndromes(received)
+    if not any(syndrome):
+        return set()
+    locator, _ = rs.berlekamp_massey(syndrome)
+    return {rs.N - 1 - root for root in range(rs.N) if gf.poly_eval(locator, gf.power(-root)) == 0}
+
+
+class DisturbedCase(Case):
+    """A case with PHY frames that the framer receives in sync with a wrong superframe
+    counter, or that an rx reset cuts short. Only the model can say what comes out of
+    them, so its outputs are the expected files, and every other PHY frame must still
+    come out of it as built."""
+
+    def __init__(self, name, seed, frame_cw, **options):
+        super().__init__(name, seed, frame_cw, **options)
+        self.jumps = {}
+        self.disturbed = set()
+        self.garbled = set()
+        self.slip = None
+
+    def line_sfc(self, index):
+        jump = sum(value for plan, value in self.jumps.items() if plan <= index)
+        return (self.sfc0 + index + jump) & phy.MASK51
+
+    def frame_start(self, index):
+        """PMA word that holds the first PSync bit of PHY frame index."""
+        return self.idle_words + index * (phy.PSBD_BYTES + self.frame_cw * phy.CODEWORD_BYTES) // 2
+
+    def seen(self, built):
+        """The PMA words and codeword ends as the framer sees them, without the words
+        that the rx reset loses (slip = first word, count)."""
+        if self.slip is None:
+            return built.words, built.codeword_ends
+        first, count = self.slip
+        words = built.words[:first] + built.words[first + count:]
+        ends = [end for end in built.codeword_ends if end < first]
+        ends += [end - count for end in built.codeword_ends if end >= first + count]
+        return words, ends
+
+    def verify(self, built):
+        words, ends = self.seen(built)
+        moved = len(built.codeword_ends) - len(ends)
+        first_moved = sum(1 for end in built.codeword_ends if self.slip and end < self.slip[0])
+        output = receive.receive(words, self.frame_cw, self.attributes, self.keys, ends)
+
+        # codeword indices and frame starts of the stream as sent
+        if self.slip:
+            output.packets = [word + (moved << 96) if word >> 96 >= first_moved else word for word in output.packets]
+        starts = []
+        for bit in output.sync_starts:
+            word = bit // 16
+            starts.append(word + self.slip[1] if self.slip and word >= self.slip[0] else word)
+
+        problems = []
+        plan_at = {start: index for index, start in enumerate(built.frame_starts)}
+        planned = [index for index, plan in enumerate(self.plans) if plan.delivered or index in self.disturbed]
+        if [plan_at.get(start, -1) for start in starts] != planned:
+            problems.append("PHY frames received in sync {} differ from the plan {}".format(
+                [plan_at.get(start, -1) for start in starts], planned))
+
+        def plan_of(word):
+            return (word >> 96 & 0xFFFF) // self.frame_cw
+
+        undisturbed = [word for word in output.packets if self.plans[plan_of(word)].delivered]
+        if undisturbed != built.packets:
+            problems.append("packet words of undisturbed PHY frames differ")
+        if any(plan_of(word) in self.garbled for word in output.packets):
+            problems.append("a PHY frame received with a wrong counter delivers a frame")
+
+        # BWmaps and PLOAMs of the frames cut short lie before the cut
+        bwmap = []
+        ploam = []
+        for index, plan in enumerate(self.plans):
+            if plan.delivered:
+                bwmap += built.bwmaps[index]
+                ploam += [word for message in built.ploams[index] for word in message]
+            elif index in self.disturbed and index not in self.garbled:
+                bwmap += [allocation | (int(number == 0) << 64) for number, allocation in enumerate(plan.fs.bwmap)]
+                ploam += [int.from_bytes(message[4 * i:4 * i + 4], "big") for message in plan.fs.ploams for i in range(12)]
+        if output.bwmap != bwmap:
+            problems.append("BWmap beats differ")
+        if output.ploam != ploam:
+            problems.append("PLOAM words differ")
+        if problems:
+            raise SystemExit("case {}: {}".format(self.name, "; ".join(problems)))
+
+        # A PHY frame descrambled with a wrong counter must fail in every codeword, and its
+        # HLend must be uncorrectable with no Chien root on it, because the decoder may
+        # write corrections where the locator has roots. The delineator then ends the FS
+        # frame at the HLend in the design as in the model.
+        for frame in phy.receive(words, self.frame_cw).frames:
+            word = frame.start_bit // 16
+            index = plan_at.get(word + self.slip[1] if self.slip and word >= self.slip[0] else word, -1)
+            if index not in self.garbled:
+                continue
+            if not all(rs.decode(codeword)[2] for codeword in frame.codewords):
+                raise Unsuitable("a codeword of a garbled frame decodes")
+            if hec.decode(int.from_bytes(frame.codewords[0][:fs.HLEND_BYTES], "big"))[1] != hec.UNCORRECTABLE:
+                raise Unsuitable("the HLend of a garbled frame is correctable")
+            if chien_roots(frame.codewords[0]) & set(range(fs.HLEND_BYTES)):
+                raise Unsuitable("the locator of a garbled frame has a root in its HLend")
+
+        built.packets = output.packets
+        built.bwmap = output.bwmap
+        built.ploam = output.ploam
+        built.expected_frames = output.frames
+        return output
+
+
+def searched(make, seed, attempts=64):
+    """The first seed from seed on whose stream gives the planned outcome."""
+    for attempt in range(attempts):
+        case = make(seed + attempt)
+        try:
+            case.verify(case.build())
+        except Unsuitable:
+            continue
+        return make(seed + attempt)
+    raise SystemExit("no seed from {} on gives the planned outcome".format(seed))
+
+
+def sfc_traffic(case, base):
+    rng = case.rng
+    clear = [case.port(base, 1)]
+    unicast = [case.port(base + 1, 1)]
+    broadcast = [case.port(base | 0x8000, 3)]
+    rejected = [case.port(base + 2, 0)]
+    for ctx in (1, 2, 5, 6):
+        case.key(ctx)
+    chooser = mixed_chooser(case, clear, unicast, broadcast, rejected)
+
+    def add(delivered=True, ploams=0, **options):
+        frame = fs.FsFrame(bwmap=[rng.getrandbits(64) for _ in range(rng.randint(1, 2))],
+                           ploams=[case.payload(48) for _ in range(ploams)])
+        case.fill(frame, chooser)
+        errors = [random_errors(rng, rng.randint(0, 16)) for _ in range(case.frame_cw)]
+        return case.add(PhyPlan(frame, delivered=delivered, errors=errors, **options))
+
+    return add, unicast
+
+
+def make_sfc_jump(seed):
+    """The OLT's superframe counter jumps at frame 4 while its frame timing stays. Frame 4
+    is received with the local counter (a first disagreeing SFC), frame 5 is lost at the
+    second, frame 6 is pre-sync, and traffic resumes at frame 7."""
+    case = DisturbedCase("sfc_jump", seed=seed, frame_cw=3)
+    add, _ = sfc_traffic(case, 0x0D00)
+    add(delivered=False)
+    for index in range(1, 4):
+        add(ploams=int(index == 2))
+    case.jumps[4] = case.rng.randint(2, 1 << 40)
+    add(delivered=False)
+    case.disturbed.add(4)
+    case.garbled.add(4)
+    add(delivered=False)
+    add(delivered=False)
+    for index in range(7, 10):
+        add(ploams=int(index == 8))
+    return case
+
+
+def miscorrected_sfc(rng, sfc):
+    """Four bit errors in the SFC structure that the HEC takes for another correctable SFC."""
+    structure = hec.encode(sfc)
+    while True:
+        pattern = flips(rng, 4)
+        value, status = hec.decode(structure ^ pattern)
+        if status == hec.CORRECTED and value != sfc:
+            return pattern
+
+
+def make_sfc_miscorrect(seed):
+    """Sync is lost at frame 4 by two missed PSyncs. Frame 5 is pre-sync, and the SFC
+    structure of frame 6, which confirms sync, has four bit errors that decode as another
+    SFC. Frames 6 and 7 are received with that counter, frame 8 is lost at the second
+    disagreeing SFC, frame 9 is pre-sync, and traffic resumes at frame 10."""
+    case = DisturbedCase("sfc_miscorrect", seed=seed, frame_cw=3)
+    rng = case.rng
+    add, _ = sfc_traffic(case, 0x0E00)
+    add(delivered=False)
+    for index in range(1, 3):
+        add(ploams=int(index == 1))
+    add(psync=phy.PSYNC ^ flips(rng, 3))
+    add(delivered=False, psync=phy.PSYNC ^ flips(rng, 3))
+    add(delivered=False)
+    add(delivered=False, sfc_flips=miscorrected_sfc(rng, case.line_sfc(6)))
+    add(delivered=False)
+    case.disturbed |= {6, 7}
+    case.garbled |= {6, 7}
+    add(delivered=False)
+    add(delivered=False)
+    for index in range(10, 12):
+        add(ploams=int(index == 10))
+    return case
+
+
+# An rx reset loses the words of its pulse, those still in the rx FIFO when it falls and
+# those of its release, a few more than its rx_clk cycles with the phase of the clocks.
+# With the bench's placement (the pulse falls after the sampling of the third word past
+# the model's first lost word) 376 cycles lose one PHY frame at FRAME_CW 3.
+RX_SLIP_CYCLES = 376
+RX_SLIP_WORDS = 384
+RX_SLIP_HELD = 3
+
+
+def make_sfc_rx_reset(seed):
+    """rx_rst_n falls in codeword 1 of frame 3, inside the payload of a frame that runs to
+    the FS trailer, and the words lost make exactly one PHY frame. The rest of frame 3 is
+    taken from frame 4, so codewords 1 and 2 fail, and every later PSync is where the
+    framer expects it. Frame 5 is received with a counter one behind (a first disagreeing
+    SFC), frame 6 is lost at the second, frame 7 is pre-sync, and traffic resumes at
+    frame 8."""
+    case = DisturbedCase("sfc_rx_reset", seed=seed, frame_cw=3)
+    rng = case.rng
+    add, unicast = sfc_traffic(case, 0x0F00)
+    add(delivered=False)
+    for index in range(1, 3):
+        add(ploams=int(index == 1))
+
+    # short frames, then one whose payload runs from codeword 0 to the trailer
+    frame = fs.FsFrame(bwmap=[rng.getrandbits(64)])
+    for _ in range(rng.randint(3, 6)):
+        frame.xgem.append(fs.Xgem(unicast[0], case.payload(rng.randint(4, 16)), rng.choice((0, 1))))
+    frame.xgem.append(fs.Xgem(unicast[0], case.payload(case.room(frame) - fs.HEADER_BYTES), 1))
+    case.add(PhyPlan(frame, delivered=False, errors=[random_errors(rng, rng.randint(0, 16)) for _ in range(case.frame_cw)]))
+    case.disturbed.add(3)
+    first = case.frame_start(3) + phy.PSBD_BYTES // 2 + phy.CODEWORD_BYTES // 2 + 60
+    case.slip = (first, RX_SLIP_WORDS)
+
+    add(delivered=False)
+    add(delivered=False)
+    case.disturbed.add(5)
+    case.garbled.add(5)
+    add(delivered=False)
+    add(delivered=False)
+    for index in range(8, 10):
+        add(ploams=int(index == 8))
+    case.extra_info.append((first + RX_SLIP_HELD - 1, "PMA word after whose sampling rx_rst_n falls"))
+    case.extra_info.append((RX_SLIP_CYCLES, "rx_clk cycles that rx_rst_n is held low"))
+    return case
+
+
+def long_locator_errors(rng, allowed, headers):
+    """33 to 72 symbol errors at allowed positions, drawn again until the Berlekamp-Massey
+    register length exceeds t and the locator's coefficients 0 to t have a root at a
+    header byte. A decoder that keeps only those coefficients and corrects before it
+    knows of the failure then writes into that header."""
+    while True:
+        errors = random_errors(rng, rng.randint(33, 72), allowed)
+        locator, length = rs.berlekamp_massey(syndromes_of(errors))
+        if length <= rs.T:
+            continue
+        kept = locator[:rs.T + 1]
+        if any(gf.poly_eval(kept, gf.power(rs.N - 1 - position)) == 0 for position in headers):
+            return errors
+
+
+def xgem_positions(frame):
+    """FS frame bytes of XGEM headers and of XGEM payload, pad bytes left out."""
+    headers = []
+    payload = []
+    position = frame.xgem_start()
+    for item in frame.xgem:
+        start = position + fs.HEADER_BYTES
+        headers += range(position, start)
+        payload += range(start, start + len(item.payload))
+        position += item.size
+    return headers, payload
+
+
+def case_failed_locator():
+    """In every PHY frame in sync one codeword fails with 33 to 72 symbol errors, all on
+    payload and parity bytes, with a register length above t. Every XGEM header is intact
+    on the line."""
+    case = Case("failed_locator", seed=1313, frame_cw=3)
+    rng = case.rng
+    clear = [case.port(0x1300, 1)]
+    unicast = [case.port(0x1301, 1)]
+    broadcast = [case.port(0x9300, 3)]
+    rejected = [case.port(0x1302, 0)]
+    for ctx in (1, 2, 5, 6):
+        case.key(ctx)
+    chooser = mixed_chooser(case, clear, unicast, broadcast, rejected, lengths=(4, 40))
+    for index in range(10):
+        frame = fs.FsFrame(bwmap=[rng.getrandbits(64) for _ in range(rng.randint(1, 2))],
+                           ploams=[case.payload(48)] if index in (2, 6) else [])
+        case.fill(frame, chooser)
+        errors = [random_errors(rng, rng.randint(0, 16)) for _ in range(case.frame_cw)]
+        if index > 0:
+            codeword = index % case.frame_cw
+            low = codeword * fs.DATA_BYTES
+            headers, payload = xgem_positions(frame)
+            allowed = [p - low for p in payload if low <= p < low + fs.DATA_BYTES] + list(range(fs.DATA_BYTES, rs.N))
+            errors[codeword] = long_locator_errors(rng, allowed, [p - low for p in headers if low <= p < low + fs.DATA_BYTES])
+        case.add(PhyPlan(frame, delivered=index > 0, errors=errors))
+    return case
+
+
+KEY_CHURN_FRAMES = 8
+KEY_CHURN_CONTEXTS = (0, 7)
+
+
+def case_key_churn():
+    """Only the shortest encrypted frames (PLI 1 to 4, key index 1 or 2), so AES needs a
+    block about every 11.8 core cycles at line rate, while the bench writes KEY_CONTEXT
+    for the unused contexts back to back."""
+    case = Case("key_churn", seed=1616, frame_cw=30)
+    rng = case.rng
+    ports = [case.port(0x1601, 1), case.port(0x9601, 3)]
+    for ctx in (1, 2, 5, 6):
+        case.key(ctx)
+
+    def shortest():
+        return fs.Xgem(rng.choice(ports), case.payload(rng.randint(1, 4)), rng.choice((1, 2)))
+
+    for index in range(KEY_CHURN_FRAMES):
+        frame = fs.FsFrame(bwmap=[rng.getrandbits(64)])
+        while case.room(frame) >= fs.HEADER_BYTES + 4:
+            frame.xgem.append(shortest())
+        errors = [random_errors(rng, rng.randint(0, 16)) for _ in range(case.frame_cw)]
+        case.add(PhyPlan(frame, delivered=index > 0, errors=errors))
+    for ctx in KEY_CHURN_CONTEXTS:
+        case.extra_info.append((ctx, "key context that the bench writes back to back"))
+    return case
+
+
+CASES.update({
+    "sfc_jump": lambda: searched(make_sfc_jump, 1410),
+    "sfc_miscorrect": lambda: searched(make_sfc_miscorrect, 1420),
+    "sfc_rx_reset": lambda: searched(make_sfc_rx_reset, 1430),
+    "failed_locator": case_failed_locator,
+    "key_churn": case_key_churn,
+})
 
 
 def main(argv):

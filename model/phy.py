@@ -82,6 +82,7 @@ def receive(words, frame_cw):
     stored_sfc = 0
     stored_pon = 0
     misses = 0
+    mismatches = 0
 
     while True:
         if state == HUNT:
@@ -107,20 +108,29 @@ def receive(words, frame_cw):
 
         psbd_errors = 0
         if state == PRESYNC:
-            if psync_match and sfc_status != hec.UNCORRECTABLE and sfc == (stored_sfc + 1) & MASK51:
-                state = SYNC
-                stored_sfc = sfc
-                misses = 0
-            else:
+            if not psync_match:
                 state = HUNT
                 search = expected - length + 1
                 continue
+            if sfc_status == hec.UNCORRECTABLE or pon_status == hec.UNCORRECTABLE:
+                expected += length
+                continue
+
+            # sync takes the received fields of this frame
+            state = SYNC
+            stored_sfc = sfc
+            stored_pon = pon
+            misses = 0
+            mismatches = 0
         else:
             stored_sfc = (stored_sfc + 1) & MASK51
             misses = 0 if psync_match else misses + 1
+            # correctable SFCs checked against the local counter
+            if sfc_status != hec.UNCORRECTABLE:
+                mismatches = mismatches + 1 if sfc != stored_sfc else 0
             psbd_errors = int(sfc_status == hec.UNCORRECTABLE) + int(pon_status == hec.UNCORRECTABLE)
             result.psbd_hec_errors += psbd_errors
-            if misses == 2:
+            if misses == 2 or mismatches == 2:
                 state = HUNT
                 result.sync_losses += 1
                 search = expected + 1

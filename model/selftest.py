@@ -162,6 +162,15 @@ def check_counter_clear():
     expect("counters wrap at 32 bits", receive.counter_cycle(values, [1] * receive.COUNTERS)[12] == 0)
 
 
+def check_sfc_resync():
+    case = generate.make_sfc_jump(1410)
+    built = case.build()
+    framing = phy.receive(built.words, case.frame_cw)
+    received = [built.frame_starts.index(frame.start_bit // 16) for frame in framing.frames]
+    expect("sync lost at the second disagreeing SFC, then pre-sync and sync",
+           received == [1, 2, 3, 4, 7, 8, 9] and framing.sync_losses == 1 and framing.psbd_hec_errors == 0)
+
+
 def main():
     rng = random.Random(2024)
     check_aes()
@@ -171,6 +180,7 @@ def main():
     check_formats()
     check_counter_clear()
     check_round_trip()
+    check_sfc_resync()
     if failures:
         print("{} check(s) failed".format(len(failures)))
         return 1
