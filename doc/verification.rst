@@ -297,6 +297,12 @@ The seconds are those of ``scripts/run_bench.sh``, in which the seventeen runs o
 writes, the key_churn case passes on the same RTL (run as an ordinary case with
 random ``pkt_ready``), so its failure comes from the key expansions.
 
+With the repaired framer, decoder, AES unit and delineator (commits cd7cc3d,
+ee9eb46, 38e1a7b and f061d45) merged with this bench in a scratch copy, all
+seventeen runs pass, in 14.5 s together. The five runs above then take 0.3, 0.3,
+0.3, 0.3 and 1.4 s, and in sfc_rx_reset ``SYNC_LOSSES`` reads 1 and
+``PSBD_HEC_ERRORS`` 0.
+
 Project checks
 --------------
 
