@@ -40,9 +40,15 @@ needs no file sizes.
    bytes, ``[83]`` eof, ``[84]`` error, ``[85]`` last fragment, ``[86]`` the
    word's last byte lies in the codeword after its first byte, ``[87]`` the
    word's first byte is among the first 8 data bytes of its codeword,
-   ``[95:88]`` zero, ``[111:96]`` the index of the codeword that holds the
+   ``[90:88]`` on the last data word of a frame cut at the FS trailer inside
+   a packet word, the bytes of it before the trailer (0 on other words),
+   ``[91]`` on a frame's last word, it is an added word of zeros
+   (``pkt_bytes`` free), ``[92]`` on that word, the frame touched no failed
+   codeword, so its data is exact, ``[95:93]`` zero,
+   ``[111:96]`` the index of the codeword that holds the
    word's first byte (codewords counted from 0 at the first codeword of the
-   stream). Bits [87:86] serve only the figures.
+   stream). Bits [87:86] serve only the figures, and bit [86] also the rule
+   for dropped codewords.
 
 ``bwm.hex``
    Expected BWmap beats, 65 bits: ``[63:0]`` allocation, ``[64]`` sof.
@@ -124,7 +130,17 @@ Resets
 
 The interface gives what a reset of one domain alone does (*Sakhalin-DSTC
 interface*, *Resets*), and no port may accept a transfer while the logic behind
-it is in reset. The resets run (``+test=resets``) applies each of the three
+it is in reset. In every run ``pkt_valid`` and ``bwm_valid`` are checked at every
+``core_clk`` edge at which ``core_rst_n`` is low, and ``apb_ready`` and ``irq``
+at every ``pclk`` edge at which ``presetn`` is low, from the first edge after the
+pin falls ("pkt_valid ..., bwm_valid ... while core_rst_n is low", "apb_ready
+while presetn is low", "irq high while presetn is low"). A ``pkt_`` or ``bwm_``
+transfer at an edge with ``core_rst_n`` low is an error ("``pkt_`` transfer at a
+core_clk edge with core_rst_n low"). At power-up the resets fall before the
+first clock edge, and the four outputs must then be 0 ("... after core_rst_n
+fell at power-up, before the first core_clk edge"). Verilator starts every
+register at 0 unless ``+verilator+rand+reset+2`` is given, so the power-up check
+acts only with random starts, as in the sign-off command's gate-level runs. The resets run (``+test=resets``) applies each of the three
 resets alone while PHY frames arrive at line rate, each after an odd number of
 APB accesses, so that a replayed or invented access would show. The order of events is given
 in the testbench's own document (*Top-level testbench*, *Runs*). The table names
@@ -140,11 +156,12 @@ the check that covers each case, by the text of its error line in
      - access in the first cycle after the release
      - transfer refused in reset
    * - ``presetn``
-     - In the first PHY frame in sync, just after a ``PLOAM_RELEASE`` write.
-       The next PLOAM must arrive whole ("PLOAM messages ... were not
-       delivered"), ``apb_ready`` and ``irq`` must stay low ("apb_ready while
-       presetn is low", "irq high while presetn is low") and ``irq`` must
-       return ("irq did not return after presetn").
+     - In the first PHY frame in sync, just after a ``PLOAM_RELEASE`` write,
+       with ``irq`` high. The next PLOAM must arrive whole ("PLOAM messages
+       ... were not delivered"), ``apb_ready`` and ``irq`` must stay low
+       ("apb_ready while presetn is low", "irq high while presetn is low") and
+       ``irq`` must return ("irq did not return after presetn"). Then once
+       more, just after ``apb_ready`` rises for a read, with ``irq`` high.
      - A read of ``IRQ_ENABLE`` must return the old value without
        ``apb_slverr`` ("IRQ_ENABLE reads ... after presetn alone"). A
        ``PORT_ID_INDEX`` write in the first cycle after a second ``presetn``,
@@ -154,7 +171,9 @@ the check that covers each case, by the text of its error line in
        must get no ``apb_ready`` and must not change the register (the two
        checks before).
    * - ``core_rst_n``
-     - After the last-fragment pair, just after a write of ``FRAME_CW``.
+     - After the last-fragment pair, just after a write of ``FRAME_CW``, between
+       two edges with ``pkt_valid``, ``pkt_ready``, ``bwm_valid`` and
+       ``bwm_ready`` high.
        ``pkt_valid`` and ``bwm_valid`` must be low ("pkt_valid ..., bwm_valid
        ... while core_rst_n is low"), frames may be lost only in the reset
        window, and payload must return within a PHY frame after it ("no frame
@@ -333,10 +352,14 @@ seen to fail once on a bad input, made in a scratch copy under ``build/``.
        nets
    * - ``scripts/codeword_drop/repro.sh`` (``make codeword-drop``, in CI,
        listed in ``signoff/pending``)
-     - no XGEM frame arrives with wrong data and without ``pkt_error`` when
-       the decoder drops codewords (decoder rate with sustained encrypted
-       payload, and line rate, each with and without ``pkt_ready`` held
-       low); fails on a run that does not finish or a trace it cannot read
+     - the testbench's codeword_gap run, on its own case and on the
+       reproduction's case: every frame arrives whole or cut at the gap with
+       the added word, and nothing more of its FS frame (*Top-level
+       testbench*, *Runs*); and no XGEM frame arrives with wrong data and
+       without ``pkt_error`` when the decoder drops codewords (decoder rate
+       with sustained encrypted payload, and line rate, each with and without
+       ``pkt_ready`` held low). Exits 1 when a run broke the rule, 2 on a
+       run that does not finish or a trace it cannot read
      - release 1.0's RTL itself: 3 frames with wrong data and no
        ``pkt_error`` in each decoder-rate run (run ``codeword-drop-1``); the
        pass path is seen in the line-rate runs and in a FRAME_CW 16 variant
@@ -428,6 +451,14 @@ must be dropped and counted. A scratch copy of the RTL that admits long frames
 while four cut frames wait fails the run: the fifth early end overwrites the
 oldest entry of the early-end queue, the first waiting frame leaves with 90
 words instead of 19, and ``FRAMES_DROPPED`` reads 10 instead of 1.
+
+The trailer case also holds frames cut inside a packet word (316 bytes before
+the trailer with PLI 320, 340 bytes with PLI 950), which must keep their last 4
+bytes in a word of their own before the added word, and a second hold of
+``pkt_ready`` over eight cut frames of PLI 285 to 287, cut after 35 whole words,
+so their added word would fall on their last counted word. Four must arrive and
+four are dropped and counted. Cut frames that touched no failed codeword have
+their data compared, the added word included.
 
 The checks that the new runs add were seen to fail on scratch copies of the RTL
 under ``build/``: with the added word of a cut or truncated frame left without

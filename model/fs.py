@@ -111,6 +111,10 @@ class Delivered:
     first_byte_codewords: list
     last_byte_codewords: list
     first_byte_offsets: list
+    # a frame cut at the trailer inside a packet word: the bytes of that word before the cut
+    cut_bytes: int = 0
+    cut: int = 0
+    failed: int = 0
 
 
 @dataclass
@@ -186,12 +190,10 @@ def delineate(data, failed, sfc, attributes, round_keys):
         payload_start = position + HEADER_BYTES
         end = payload_start + pad4(pli)
 
-        # A frame that runs into the trailer is delivered up to it, then ended by a word of
-        # zeros with the error bit.
+        # A frame that runs into the trailer is delivered up to it, in whole packet words,
+        # then ended by a word of zeros with the error bit.
         cut = end > limit
         if cut:
-            if (limit - payload_start) % 8:
-                raise ValueError("a frame cut by the trailer in the middle of a packet word is not modelled")
             pli = limit - payload_start
             end = limit
 
@@ -210,17 +212,26 @@ def delineate(data, failed, sfc, attributes, round_keys):
             payload = aes.ctr_xor(round_keys[context(attribute, key_index)], sfc, payload_start // 4, payload)
 
         # touched codewords: from the one holding the header's first byte to the last payload byte
-        error = int(cut or any_failed(position, payload_start + pli - 1))
+        failed_here = int(any_failed(position, payload_start + pli - 1))
+        error = int(cut) | failed_here
+        cut_bytes = pli % 8 if cut else 0
         if cut:
-            payload += bytes(8)
-            pli += 8
+            payload = cut_payload(payload)
+            pli = len(payload)
         firsts = [codeword(payload_start + 8 * i) for i in range((pli + 7) // 8)]
         lasts = [codeword(min(payload_start + 8 * i + 7, payload_start + pli - 1)) for i in range((pli + 7) // 8)]
         offsets = [(payload_start + 8 * i) % DATA_BYTES for i in range((pli + 7) // 8)]
-        result.frames.append(Delivered(port_id, last_fragment, error, payload, firsts, lasts, offsets))
+        result.frames.append(Delivered(port_id, last_fragment, error, payload, firsts, lasts, offsets, cut_bytes,
+                                       int(cut), failed_here))
         position = end
 
     return result
+
+
+def cut_payload(payload):
+    """The bytes before the trailer in whole packet words, the last one filled with zeros,
+    then the added word of zeros."""
+    return payload + bytes(-len(payload) % 8) + bytes(8)
 
 
 def packet_words(frame, codeword_base):
@@ -236,7 +247,12 @@ def packet_words(frame, codeword_base):
             value |= (len(chunk) & 7) << 80
             value |= 1 << 83
             value |= frame.error << 84
+            # an added word of zeros, and whether the frame's data is exact despite its error bit
+            value |= frame.cut << 91
+            value |= int(frame.cut and not frame.failed) << 92
         value |= frame.last_fragment << 85
+        if frame.cut_bytes and i == count - 2:
+            value |= frame.cut_bytes << 88
         value |= int(frame.last_byte_codewords[i] != frame.first_byte_codewords[i]) << 86
         value |= int(frame.first_byte_offsets[i] < 8) << 87
         value |= (codeword_base + frame.first_byte_codewords[i]) << 96

@@ -240,12 +240,14 @@ class Case:
             if failed_here:
                 errors = bytes(a ^ b for a, b in zip(received[start:start + len(data)], self._clear_line(plan, item, sfc)))
                 data = bytes(a ^ b for a, b in zip(data, errors))
+            cut_bytes = len(data) % 8 if cut else 0
             if cut:
-                data += bytes(8)
+                data = fs.cut_payload(data)
             firsts = [(start + 8 * i) // fs.DATA_BYTES for i in range((len(data) + 7) // 8)]
             lasts = [min(start + 8 * i + 7, start + len(data) - 1) // fs.DATA_BYTES for i in range((len(data) + 7) // 8)]
             offsets = [(start + 8 * i) % fs.DATA_BYTES for i in range((len(data) + 7) // 8)]
-            delivered = fs.Delivered(item.port_id, item.last_fragment, error, data, firsts, lasts, offsets)
+            delivered = fs.Delivered(item.port_id, item.last_fragment, error, data, firsts, lasts, offsets, cut_bytes,
+                                     int(cut), int(failed_here))
             built.expected_frames.append(delivered)
             built.packets += fs.packet_words(delivered, base)
             built.sources.append((index, item, fs.packet_words(delivered, base)))
@@ -1030,6 +1032,15 @@ def case_trailer():
     chooser = mixed_chooser(case, clear, unicast, broadcast, rejected)
     limit = case.fs_size - fs.TRAILER_BYTES
 
+    def fill_before(frame, target, pick, pad_port):
+        """Frames from pick, then one on pad_port, so that the next header starts at target."""
+        while True:
+            item = pick()
+            if case.position(frame) + item.size + 12 > target:
+                break
+            frame.xgem.append(item)
+        case.pad_to(frame, target, pad_port)
+
     # Each frame in sync but the last ends with a frame whose PLI runs past the trailer,
     # cut there after whole words, of 16 to 400 bytes, clear or encrypted.
     for index in range(6):
@@ -1072,12 +1083,42 @@ def case_trailer():
         case.add(PhyPlan(frame, errors=[random_errors(rng, rng.randint(0, 16)) for _ in range(case.frame_cw)]))
     long_plan = hold_first + 4
 
+    # Cut inside a packet word: 316 bytes before the trailer with PLI 320, so the added word
+    # would be the frame's last counted word, and 340 bytes with PLI 950.
+    for kept, declared, port_id in ((316, 320, unicast[0]), (340, 950, broadcast[0])):
+        frame = fs.FsFrame(bwmap=[rng.getrandbits(64)])
+        fill_before(frame, limit - fs.HEADER_BYTES - kept, chooser, rejected[0])
+        frame.xgem.append(fs.Xgem(port_id, case.payload(kept), 2, declared=declared))
+        case.add(PhyPlan(frame, errors=[random_errors(rng, rng.randint(0, 16)) for _ in range(case.frame_cw)]))
+
+    # pkt_ready held low over eight FS frames, each ending with a frame of PLI 285 to 287
+    # cut after 35 whole words, so the added word would again be the last counted word.
+    # Four wait in the output FIFO, and the next four are dropped.
+    second_hold = len(case.plans)
+    cut_items = []
+    kinds = ((clear[0], 0), (unicast[0], 1), (broadcast[0], 2), (unicast[0], 2))
+    for index in range(8):
+        frame = fs.FsFrame(bwmap=[rng.getrandbits(64)])
+        case.pad_to(frame, limit - fs.HEADER_BYTES - 280, rejected[0])
+        port_id, key_index = kinds[index % 4]
+        item = fs.Xgem(port_id, case.payload(280), key_index, declared=rng.randint(285, 287))
+        frame.xgem.append(item)
+        cut_items.append(item)
+        case.add(PhyPlan(frame, errors=[random_errors(rng, rng.randint(0, 16)) for _ in range(case.frame_cw)]))
+    frame = fs.FsFrame(bwmap=[rng.getrandbits(64)])
+    case.pad_to(frame, 2 * fs.DATA_BYTES, rejected[0])
+    case.fill(frame, chooser)
+    case.add(PhyPlan(frame, errors=[random_errors(rng, rng.randint(0, 16)) for _ in range(case.frame_cw)]))
+    release_plan = len(case.plans) - 1
+
     def limits(built):
-        """Drop the long cut frame, which finds four cut frames waiting in the output FIFO."""
-        kept = [source for source in built.sources if not (source[0] == long_plan and source[1] is long_cut)]
-        if len(kept) != len(built.sources) - 1:
-            raise ValueError("the long cut frame is not among the expected frames")
-        built.frames_dropped += 1
+        """Drop the long cut frame, which finds four cut frames waiting in the output FIFO,
+        and the last four cut frames of the second hold."""
+        dropped = [long_cut] + cut_items[4:]
+        kept = [source for source in built.sources if not any(source[1] is item for item in dropped)]
+        if len(kept) != len(built.sources) - len(dropped):
+            raise ValueError("a dropped cut frame is not among the expected frames")
+        built.frames_dropped += len(dropped)
         built.expected_frames = [frame for frame, source in zip(built.expected_frames, built.sources) if source in kept]
         built.sources = kept
         built.packets = [word for _, _, words in kept for word in words]
@@ -1085,6 +1126,35 @@ def case_trailer():
     case.limits = limits
     case.extra_info.append((lambda built: built.frame_starts[hold_first], "PMA word index at which pkt_ready is held low"))
     case.extra_info.append((lambda built: built.codeword_ends[(hold_first + 5) * case.frame_cw], "PMA word index at which pkt_ready rises again"))
+    case.extra_info.append((lambda built: built.frame_starts[second_hold], "PMA word index at which pkt_ready is held low again"))
+    case.extra_info.append((lambda built: built.codeword_ends[release_plan * case.frame_cw], "PMA word index at which pkt_ready rises again"))
+    return case
+
+
+CODEWORD_GAP_FRAMES = 8
+
+
+def case_codeword_gap():
+    """Encrypted payload at the decoder rate, more than AES can take, so codewords find no
+    decoder buffer slot. Which ones depends on timing, and the model decodes them all."""
+    case = Case("codeword_gap", seed=1313, frame_cw=16)
+    rng = case.rng
+    ports = [case.port(0x0030, 1), case.port(0x8030, 3)]
+    for ctx in (1, 2, 5, 6):
+        case.key(ctx)
+
+    def encrypted(length):
+        return fs.Xgem(rng.choice(ports), case.payload(length), rng.choice((1, 2)))
+
+    # a header in the last 8 bytes of every codeword but the last, then a 200-byte payload
+    for index in range(CODEWORD_GAP_FRAMES + 1):
+        frame = fs.FsFrame()
+        frame.xgem.append(encrypted(fs.DATA_BYTES - fs.HEADER_BYTES - frame.xgem_start() - fs.HEADER_BYTES))
+        for codeword in range(1, case.frame_cw):
+            case.pad_to(frame, codeword * fs.DATA_BYTES - fs.HEADER_BYTES, ports[0])
+            frame.xgem.append(encrypted(200))
+        case.fill(frame, lambda: encrypted(4))
+        case.add(PhyPlan(frame, delivered=index > 0, errors=[random_errors(rng, rs.T) for _ in range(case.frame_cw)]))
     return case
 
 
@@ -1317,6 +1387,7 @@ CASES = {
     "framer_enable": case_framer_enable,
     "trailer": case_trailer,
     "counter_clear": case_counter_clear,
+    "codeword_gap": case_codeword_gap,
 }
 
 

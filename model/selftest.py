@@ -147,6 +147,31 @@ def check_round_trip():
                and sum(1 for symbols in output.codeword_symbols.values() if symbols > 0) == output.counters.cw_corrected)
 
 
+def check_trailer_cut():
+    # A frame cut at the FS trailer: its bytes before the trailer in ceil(bytes/8) words,
+    # then an added word of zeros with the end and error bits, never XORed with keystream
+    frame_cw = 3
+    limit = fs.DATA_BYTES * frame_cw - fs.TRAILER_BYTES
+    round_keys = {2: aes.expand_key(bytes(range(16)))}
+    results = []
+    for kept, declared in ((316, 320), (340, 950), (280, 286)):
+        fs_frame = fs.FsFrame()
+        start = limit - fs.HEADER_BYTES - kept
+        fs_frame.xgem.append(fs.Xgem(0x0101, bytes(start - fs.HLEND_BYTES - fs.HEADER_BYTES)))
+        fs_frame.xgem.append(fs.Xgem(0x0030, bytes(range(256)) * 2, 2, declared=declared))
+        fs_frame.xgem[-1].payload = fs_frame.xgem[-1].payload[:kept]
+        data = fs.build(fs_frame, limit + fs.TRAILER_BYTES, 7, {0x0030: 1}, round_keys)
+        result = fs.delineate(data, [False] * frame_cw, 7, {0x0030: 1}, round_keys)
+        cut = result.frames[-1]
+        words = fs.packet_words(cut, 0)
+        count = (kept + 7) // 8
+        last_data = words[count - 1]
+        results.append(len(words) == count + 1 and words[-1] & ((1 << 64) - 1) == 0 and words[-1] >> 83 & 3 == 3
+                       and last_data >> 83 & 1 == 0 and last_data >> 88 & 7 == kept % 8
+                       and cut.data[:kept] == (bytes(range(256)) * 2)[:kept])
+    expect("frames cut at the FS trailer in whole words, then the added word of zeros", all(results))
+
+
 def check_counter_clear():
     values = [5, 7, 100, 3, 1, 2, 3, 4, 5, 6, 7, 8, 0xFFFFFFFF]
     zero = [0] * receive.COUNTERS
@@ -170,6 +195,7 @@ def main():
     check_scrambler(rng)
     check_formats()
     check_counter_clear()
+    check_trailer_cut()
     check_round_trip()
     if failures:
         print("{} check(s) failed".format(len(failures)))

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Case of the codeword-drop reproduction, written as cases/decoder_rate and cases/errors."""
+"""Case of the codeword-drop reproduction, written as cases/decoder_rate, cases/errors and
+cases/codeword_gap."""
 
 import json
 import os
@@ -60,7 +61,7 @@ def main(argv):
     model_output = generate.check(case, built)
 
     generate.CASES_DIR = os.path.join(output, "cases")
-    for name in ("decoder_rate", "errors"):
+    for name in ("decoder_rate", "errors", "codeword_gap"):
         case.name = name
         info = generate.write_case(case, built, model_output)
 

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# A frame across a codeword that the decoder dropped: wrong data without pkt_error?
+# Frames across codewords that the decoder dropped: cut at the gap, or wrong data without pkt_error?
 # Usage: repro.sh REPOSITORY WORK. REPOSITORY is only read, everything is written under WORK.
-# Exits 1 when a frame arrived with wrong data and without pkt_error, 2 when a step did not run.
+# Exits 1 when a run finished and broke the rule, 2 when a step did not run or a run did not finish.
 set -uo pipefail
 
 if [ $# -ne 2 ]; then
@@ -37,7 +37,7 @@ sources=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))
 period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])') || exit 2
 rm -rf "$work/obj"
 # shellcheck disable=SC2086
-if ! verilator --binary --timing -j 4 --timescale 1ns/1ps --x-initial unique --x-assign unique \
+if ! verilator --binary --timing -j "${BENCH_JOBS:-2}" --timescale 1ns/1ps --x-initial unique --x-assign unique \
     -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT --top-module dstc_tb --Mdir "$work/obj" -o dstc_tb \
     -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
     $sources macros/models/*.sv tb/*.sv "$here/codeword_drop_monitor.sv" > "$work/build.log" 2>&1; then
@@ -45,6 +45,39 @@ if ! verilator --binary --timing -j 4 --timescale 1ns/1ps --x-initial unique --x
   echo "FAIL: the testbench does not build (log in $work/build.log)"
   exit 2
 fi
+
+# Runs of the testbench's own rule for dropped codewords (+test=codeword_gap): each
+# frame arrives whole or cut at the gap with the added word, nothing later in that FS frame
+# follows, and CW_DROPPED counts. One on the committed case, one on the case above.
+bench_runs=(
+  "codeword_gap +cases=$repository/tests/cases"
+  "codeword_gap_long +cases=$work/case/cases"
+)
+status=0
+summary=()
+cd "$work" || exit 2
+for run in "${bench_runs[@]}"; do
+  read -r name extra <<< "$run"
+  echo
+  echo "=== run $name: +test=codeword_gap $extra"
+  # shellcheck disable=SC2086
+  "$work/obj/dstc_tb" +verilator+seed+1 +test=codeword_gap $extra "+period_ns=$period" \
+    "+drop_trace=$work/trace.$name.txt" > "$work/run.$name.log" 2>&1
+  grep '^SETUP\|^ERROR\|^DROP\|^COUNTER\|^RESULT frames\|^RESULT dropped\|^BENCH' "$work/run.$name.log"
+  # finished: the results after the drain were printed, not only a verdict at a load error or the watchdog
+  verdict=$(grep '^BENCH ' "$work/run.$name.log" | tail -n 1)
+  if ! grep -q '^RESULT frames: ' "$work/run.$name.log" || ! grep -q '^RESULT dropped codewords: ' "$work/run.$name.log" \
+      || grep -q 'watchdog: ' "$work/run.$name.log" || [ -z "$verdict" ]; then
+    echo "FAIL: run $name did not finish (log in $work/run.$name.log)"
+    status=2
+    summary+=("$name: did not finish")
+  elif [ "$verdict" = "BENCH PASS" ]; then
+    summary+=("$name: every frame whole or cut at a gap, $(grep -m 1 '^RESULT dropped' "$work/run.$name.log" | sed 's/^RESULT dropped codewords: //')")
+  else
+    [ "$status" -eq 0 ] && status=1
+    summary+=("$name: $verdict, first error: $(grep -m 1 '^ERROR' "$work/run.$name.log" | cut -c 1-160)")
+  fi
+done
 
 # runs: name, testbench test, monitor arguments
 # The test decoder_rate runs rx_clk at the core period with pkt_ready high, the test
@@ -56,9 +89,6 @@ runs=(
   "line_rate errors"
   "line_rate_hold errors +hold_from_codeword=0 +hold_to_codeword=32"
 )
-status=0
-summary=()
-cd "$work" || exit 2
 for run in "${runs[@]}"; do
   read -r name test extra <<< "$run"
   echo
@@ -97,8 +127,8 @@ for line in "${summary[@]}"; do
   echo "$line"
 done
 case $status in
-  0) echo "RESULT: no frame arrived with wrong data and without pkt_error" ;;
-  1) echo "RESULT: REPRODUCED, a frame across a dropped codeword arrived with wrong data and without pkt_error" ;;
+  0) echo "RESULT: every frame across a dropped codeword arrived whole or cut at the gap" ;;
+  1) echo "RESULT: REPRODUCED, a frame across a dropped codeword broke the rule" ;;
   *) echo "RESULT: INCOMPLETE, a step did not run" ;;
 esac
 exit $status
