@@ -32,6 +32,11 @@ CHIEN_PAR_VALUES ?= 2 6
 chien-par:
 	$(PYTHON) scripts/chien_par.py $(CHIEN_PAR_VALUES)
 
+# one value each, as CI runs them
+.PHONY: chien-par-2 chien-par-6
+chien-par-2 chien-par-6:
+	$(PYTHON) scripts/chien_par.py $(subst chien-par-,,$@)
+
 four-state:
 	bash scripts/four_state_reset.sh
 
@@ -151,9 +156,9 @@ DSTC_AUDIT_REPORT ?= $(DSTC_ROOT)/build/audit/cell_audit.txt
 eco-window-test:
 	bash scripts/eco_window_test/run.sh $(DSTC_ROOT)/build/eco_window_test
 
-# A frame across a codeword that the decoder dropped must not arrive with wrong
-# data and without pkt_error (scripts/codeword_drop); fails on release 1.0's RTL,
-# listed in signoff/pending
+# A frame across a codeword that the decoder dropped must arrive whole or cut at
+# the gap, never with wrong data and without pkt_error (scripts/codeword_drop);
+# fails on release 1.0's RTL, listed in signoff/pending
 .PHONY: codeword-drop
 codeword-drop:
 	bash scripts/codeword_drop/repro.sh $(DSTC_ROOT) $(DSTC_ROOT)/build/codeword_drop

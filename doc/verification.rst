@@ -328,12 +328,20 @@ seen to fail once on a bad input, made in a scratch copy under ``build/``.
        count of cells off the list
      - a netlist copy with one ``INVxp33`` (one cell off the list)
    * - ``scripts/ci.sh``, a miss listed in ``signoff/pending``
-     - a failing step counts as open only when its own name is listed
+     - a failing step counts as open only when its own name is listed and it
+       exited with 1 (the miss itself); exit 2 (a check that did not run or
+       finish) always fails. ``make signoff`` (``scripts/signoff_all.sh``)
+       applies the same rule
      - a pending file whose only key (``chien-parx``) starts with the step's
-       name: the step counted as failed; a step whose name is not listed
-   * - ``scripts/chien_par.py`` (``make chien-par``)
+       name: the step counted as failed; a step whose name is not listed; a
+       scratch copy with ``CHIEN_PAR`` = 6 broken (step ``chien-par-6``
+       failed) and one with a case file of the codeword_gap run removed
+       (``codeword-drop`` exit 2, failed although listed)
+   * - ``scripts/chien_par.py`` (``make chien-par``, ``chien-par-2`` and
+       ``chien-par-6``, in CI one step for each value)
      - the top-level decoder-rate figures at other values of ``CHIEN_PAR``
-       against the locked limits; fails on a missing figure or a failed run
+       against the locked limits; exits 1 when a figure is over its bound,
+       and 2 on a missing figure, a failed run or a value that does not build
      - ``CHIEN_PAR`` = 2 (interval 127, latency 104); a value that does not
        build; a run result without its latency line
    * - ``scripts/rs_gf_tables.py --check``

@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Top-level decoder-rate run at other CHIEN_PAR values, held to the locked limits."""
+"""Top-level decoder-rate run at other CHIEN_PAR values, held to the locked limits.
+
+Exits 1 when every value ran and gave its figures but a figure is over its bound, and 2
+when a value did not build, its run failed or a figure line is missing."""
 import argparse
 import os
 import re
@@ -18,7 +21,8 @@ def limits():
     for figure in FIGURES:
         found = [goal["max"] for goal in goals if goal.get("figure") == f"bench_{figure}" and "max" in goal]
         if len(found) != 1:
-            sys.exit(f"FAIL: no single bound for bench_{figure} in the locked limits")
+            print(f"FAIL: no single bound for bench_{figure} in the locked limits")
+            sys.exit(2)
         bounds[figure] = found[0]
     return bounds
 
@@ -43,15 +47,17 @@ def run(value, jobs):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("values", nargs="*", type=int, default=[2, 6])
-    parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--jobs", type=int, default=2)
     args = parser.parse_args()
     bounds = limits()
 
     rows = []
     failed = 0
+    incomplete = 0
     for value in args.values:
         if not 2 <= value <= 6:
-            sys.exit(f"FAIL: CHIEN_PAR {value} is outside 2 to 6")
+            print(f"FAIL: CHIEN_PAR {value} is outside 2 to 6")
+            return 2
         passed, figures = run(value, args.jobs)
         misses = []
         if not passed:
@@ -62,6 +68,7 @@ def main():
             elif figures[figure] > bounds[figure]:
                 misses.append(f"{figure} {figures[figure]} over {bounds[figure]}")
         failed += bool(misses)
+        incomplete += not passed or any(figure not in figures for figure in FIGURES)
         rows.append((value, figures, misses))
 
     print()
@@ -73,6 +80,8 @@ def main():
         print(f"{value:>9}  {interval:>8}  {latency:>7}  {verdict}")
     print(f"chien-par: {len(rows)} values, {failed} failed (limits {bounds['codeword_interval']} and "
           f"{bounds['correction_latency']})")
+    if incomplete:
+        return 2
     return 1 if failed else 0
 
 

@@ -16,18 +16,22 @@ step() {
   shift
   local start=$SECONDS
   echo "=== $name started at $((start - ci_start)) s"
-  if "$@" > "build/ci/$name.log" 2>&1; then
+  "$@" > "build/ci/$name.log" 2>&1
+  local code=$?
+  if [ "$code" -eq 0 ]; then
     echo "passed $((SECONDS - start))" > "build/ci/$name.result"
     echo "--- $name passed in $((SECONDS - start)) s"
-  elif grep -q "^$name[[:space:]]" signoff/pending 2>/dev/null; then
+  elif [ "$code" -eq 1 ] && grep -q "^$name[[:space:]]" signoff/pending 2>/dev/null; then
     # A miss listed in signoff/pending under the step's name still runs and is
-    # reported as open, as make signoff reports the project's own checks.
+    # reported as open, as make signoff reports the project's own checks. Only
+    # exit status 1, the miss itself, is open: a check that did not run or
+    # finish exits 2 and fails.
     echo "open $((SECONDS - start))" > "build/ci/$name.result"
     echo "--- $name failed, listed in signoff/pending, in $((SECONDS - start)) s; last lines:"
     tail -n 30 "build/ci/$name.log"
   else
     echo "failed $((SECONDS - start))" > "build/ci/$name.result"
-    echo "--- $name FAILED in $((SECONDS - start)) s; last lines:"
+    echo "--- $name FAILED (exit $code) in $((SECONDS - start)) s; last lines:"
     tail -n 30 "build/ci/$name.log"
   fi
 }
@@ -46,10 +50,13 @@ source_lane() {
   step unit make unit
   step four_state make four-state
   step signoff_quick make quick JOBS="$CI_JOBS"
-  step chien-par make chien-par CHIEN_PAR_VALUES="2 6"
+  # Listed misses run their scripts directly, so that the script's own exit status
+  # reaches the step (make turns every failure into 2).
+  step chien-par-2 python3 scripts/chien_par.py 2
+  step chien-par-6 python3 scripts/chien_par.py 6
   step release11 make release11-quick JOBS="$CI_JOBS"
   step eco_window make eco-window-test
-  step codeword-drop make codeword-drop
+  step codeword-drop bash scripts/codeword_drop/repro.sh . build/codeword_drop
 }
 
 # flow through global placement, then its checks and signoff's early run side by side
@@ -87,7 +94,7 @@ for result in build/ci/*.result; do
     failed=$((failed + 1))
   fi
 done
-for name in model cases unit four_state signoff_quick chien-par release11 global_place place early; do
+for name in model cases unit four_state signoff_quick chien-par-2 chien-par-6 codeword-drop release11 global_place place early; do
   if [ ! -f "build/ci/$name.result" ]; then
     echo "$name            missing"
     failed=$((failed + 1))

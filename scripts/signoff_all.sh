@@ -31,7 +31,8 @@ open=0
 failed=0
 results=()
 
-# A step's outcome: pass, open (listed in signoff/pending) or failed
+# A step's outcome: pass, open (listed in signoff/pending) or failed. As in CI,
+# only exit status 1, the miss itself, is open; a check that did not finish fails.
 record_step() {
   local name=$1 status=$2
   if [ "$status" -eq 0 ]; then
@@ -42,7 +43,7 @@ record_step() {
   fi
   local listed=0
   for key in "${pending_keys[@]}"; do
-    [ "$key" = "$name" ] && listed=1
+    [ "$key" = "$name" ] && [ "$status" -eq 1 ] && listed=1
   done
   if [ "$listed" -eq 1 ]; then
     open=$((open + 1))
