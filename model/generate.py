@@ -1126,7 +1126,8 @@ def case_trailer():
     case.limits = limits
     case.extra_info.append((lambda built: built.frame_starts[hold_first], "PMA word index at which pkt_ready is held low"))
     case.extra_info.append((lambda built: built.codeword_ends[(hold_first + 5) * case.frame_cw], "PMA word index at which pkt_ready rises again"))
-    case.extra_info.append((lambda built: built.frame_starts[second_hold], "PMA word index at which pkt_ready is held low again"))
+    # after codeword 0, when the cut frame of frame 13 has left the FIFO
+    case.extra_info.append((lambda built: built.codeword_ends[second_hold * case.frame_cw], "PMA word index at which pkt_ready is held low again"))
     case.extra_info.append((lambda built: built.codeword_ends[release_plan * case.frame_cw], "PMA word index at which pkt_ready rises again"))
     return case
 
