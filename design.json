@@ -87,7 +87,6 @@
       "+test=contention",
       "+test=framing",
       "+test=overflow",
-      "+test=framer_enable",
       "+test=trailer",
       "+test=counter_clear",
       "+test=sfc_jump",

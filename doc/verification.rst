@@ -200,6 +200,14 @@ the check that covers each case, by the text of its error line in
        wholly within the reset, so the check cannot pass by having nothing to
        judge.
 
+After the three resets the same run writes ``CONTROL[0]`` low and high again three
+times, early in codeword 1 of an FS frame that opens with a long BWmap, with
+PLOAMs across codewords 1 and 2, or with a 700-byte payload. ``STATUS[1:0]`` must
+read hunt while it is low ("STATUS[1:0] reads ... with CONTROL[0] low"), frames
+may be lost only up to the second PHY frame after the write, and a frame in that
+window that differs from the expected one must end with ``pkt_error`` ("a frame of
+... that was cut short ended without pkt_error").
+
 In the resets run on the frozen RTL (1113b93) with the bench of 1e9d35b, four
 frames lie wholly within the rx reset and one within the core reset, and none of
 them arrives::
@@ -264,6 +272,21 @@ branches (837 of 841), and its mutants check catches 27 of 30 (2 more proved
 equivalent, 1 set aside) and 17 of 20 in control logic (run
 ``release11-func``). One mutant of that draw lies in the new clear term and is
 caught. The figures below are release 1.0's.
+
+The same run ends with a gap part of five PHY frames in which encrypted payload
+behind a header in the last 8 bytes of every codeword but the last, with 16 symbol
+errors in every codeword, comes faster than AES takes it at the decoder rate, so
+codewords find no decoder buffer slot (*Packet output*). From the gap part's first
+codeword on, each frame must arrive whole or cut at the gap with the added word,
+and nothing more of its FS frame; ``CW_DROPPED`` must count and frames must be cut
+(*Top-level testbench*, *Runs*). On the RTL of commit 0541346 the run fails there
+with a frame at full length, wrong data and ``pkt_error`` low ("packet mismatch
+across dropped codewords (neither whole nor cut at a gap, pkt_error 0 on the last
+word), received frame of 25 words (Port-ID 0c01) against expected frame 877 of 25
+words ...: first difference at word 0"), 88 errors, ``CW_DROPPED`` 14. On the
+present RTL it passes: 5 codewords dropped, 5 frames cut at the gap and 35 lost
+behind them, 2.1 s in ``scripts/run_bench.sh``, where the sixteen runs of
+``design.json`` take 16.7 s together.
 
 Superframe counter, failed locators and key expansion
 -----------------------------------------------------
@@ -418,8 +441,9 @@ seen to fail once on a bad input, made in a scratch copy under ``build/``.
        nets
    * - ``scripts/codeword_drop/repro.sh`` (``make codeword-drop``, in CI,
        listed in ``signoff/pending``)
-     - the testbench's codeword_gap run, on its own case and on the
-       reproduction's case: every frame arrives whole or cut at the gap with
+     - the gap part of the testbench's counter_clear run, and the same rule on
+       the reproduction's case from its first codeword in sync
+       (``+gap_from_word``): every frame arrives whole or cut at the gap with
        the added word, and nothing more of its FS frame (*Top-level
        testbench*, *Runs*); and no XGEM frame arrives with wrong data and
        without ``pkt_error`` when the decoder drops codewords (decoder rate
@@ -466,8 +490,8 @@ requires 90% of each. The figures below come from::
      - 99.77% (1769 of 1773)
      - 99.52% (835 of 839)
 
-The overflow and framer_enable runs and the last frames of the contention case
-were added for the points that the first eight runs left out: truncation and
+The overflow run, the ``CONTROL[0]`` writes of the resets run and the last frames
+of the contention case were added for the points that the first eight runs left out: truncation and
 drops in the output FIFO, the BWmap queue and the mailbox when full, BWmaps,
 PLOAMs and split headers in failed codewords, FS frames without a BWmap, a
 missed PSync in pre-sync, ``CONTROL`` and ``SFC_LOW``/``SFC_HIGH``, FS frames
@@ -507,8 +531,8 @@ delineator's word of zeros as a data word without ``pkt_eof`` (as keystream
 when the frame was encrypted) and then the added word with ``pkt_eof`` and
 ``pkt_error``, where the interface gives one added word. A frame cut short by a
 lost codeword ended the same way. The output FIFO now stores the status word in
-place of that zero word, and the trailer run passes. The framer_enable run
-requires only that a cut frame ends with ``pkt_error``.
+place of that zero word, and the trailer run passes. The resets run requires only
+that a frame cut by a ``CONTROL[0]`` write ends with ``pkt_error``.
 
 The trailer case later gained six PHY frames for the limit of four cut frames
 waiting in the output FIFO. The bench holds ``pkt_ready`` low while four cut
@@ -528,7 +552,8 @@ their data compared, the added word included.
 
 The checks that the new runs add were seen to fail on scratch copies of the RTL
 under ``build/``: with the added word of a cut or truncated frame left without
-``pkt_error``, the overflow run rejects the truncated frame and the
-framer_enable run the cut one; with ``CONTROL`` writes ignored, both runs report
-the register and ``STATUS[1:0]``.
+``pkt_error``, the overflow run rejects the truncated frame and the resets run
+the cut one ("a frame of 53 words on Port-ID 0701 that was cut short ended without
+pkt_error"); with ``CONTROL[0]`` ignored by the framer, the resets run reports
+``STATUS[1:0]`` ("STATUS[1:0] reads 2 with CONTROL[0] low, expected 0 (hunt)").
 

@@ -726,6 +726,9 @@ def first_word_of(built, frame_index):
     return sum((len(frame.data) + 7) // 8 for frame in built.expected_frames[:frame_index])
 
 
+RESETS_AFTER_CUT = 3
+
+
 def case_resets():
     case = Case("resets", seed=606, frame_cw=5)
     rng = case.rng
@@ -748,6 +751,28 @@ def case_resets():
         case.fill(frame, chooser)
         case.add(PhyPlan(frame, delivered=index > 0, errors=[random_errors(rng, rng.randint(0, 16)) for _ in range(case.frame_cw)]))
 
+    # After the resets the bench writes CONTROL[0] low early in codeword 1 of each cut
+    # frame. The framer ends that codeword, so the delineator is inside a BWmap, a PLOAM or
+    # a frame's payload when the FS frame ends early. The first PLOAM spans codewords 1
+    # and 2, so no message of its frame waits in the mailbox.
+    def normal(bwmap=1, ploams=0):
+        frame = fs.FsFrame(bwmap=[rng.getrandbits(64) for _ in range(bwmap)],
+                           ploams=[case.payload(48) for _ in range(ploams)])
+        case.fill(frame, chooser)
+        return frame
+
+    cuts = []
+    long_bwmap = fs.FsFrame(bwmap=[rng.getrandbits(64) for _ in range(80)])
+    case.fill(long_bwmap, chooser)
+    long_ploams = normal(52, 2)
+    long_payload = fs.FsFrame(bwmap=[rng.getrandbits(64)])
+    long_payload.xgem.append(fs.Xgem(unicast[0], case.payload(700), 1))
+    case.fill(long_payload, chooser)
+    for frame in (long_bwmap, long_ploams, long_payload):
+        cuts.append(len(case.plans))
+        for item in [frame] + [normal(rng.randint(1, 3), rng.randint(0, 1)) for _ in range(RESETS_AFTER_CUT)]:
+            case.add(PhyPlan(item, errors=[random_errors(rng, rng.randint(0, 16)) for _ in range(case.frame_cw)]))
+
     def fragment(length):
         return lambda built: next(i for i, frame in enumerate(built.expected_frames) if len(frame.data) == length and frame.port_id == unicast[0])
 
@@ -756,6 +781,9 @@ def case_resets():
     case.extra_info.append((len(case.plans), "number of PHY frames"))
     for index in range(len(case.plans)):
         case.extra_info.append((lambda built, index=index: built.frame_starts[index], "PMA word index of each PHY frame start"))
+    for plan in cuts:
+        case.extra_info.append((lambda built, plan=plan: built.codeword_ends[plan * case.frame_cw] + 20,
+                                "PMA word index at which CONTROL[0] is written low"))
     return case
 
 
@@ -980,51 +1008,6 @@ def case_overflow():
     return case
 
 
-def case_framer_enable():
-    case = Case("framer_enable", seed=1010, frame_cw=4)
-    rng = case.rng
-    clear = [case.port(0x0A00, 1)]
-    unicast = [case.port(0x0A01, 1)]
-    broadcast = [case.port(0x8A00, 3)]
-    rejected = [case.port(0x0A02, 0)]
-    for ctx in (1, 2, 5, 6):
-        case.key(ctx)
-    chooser = mixed_chooser(case, clear, unicast, broadcast, rejected)
-
-    def normal(bwmap=1, ploams=0):
-        frame = fs.FsFrame(bwmap=[rng.getrandbits(64) for _ in range(bwmap)],
-                           ploams=[case.payload(48) for _ in range(ploams)])
-        case.fill(frame, chooser)
-        return frame
-
-    def add(frame, delivered=True):
-        case.add(PhyPlan(frame, delivered=delivered, errors=[random_errors(rng, rng.randint(0, 16)) for _ in range(case.frame_cw)]))
-
-    # The bench writes CONTROL[0] low early in codeword 1 of each cut frame. The framer ends
-    # that codeword, so the delineator is inside a BWmap, a PLOAM or a frame's payload when
-    # the FS frame ends early. The first PLOAM spans codewords 1 and 2, so no message of its
-    # frame waits in the mailbox.
-    add(normal(2), delivered=False)
-    add(normal(2, 1))
-    cuts = []
-    long_bwmap = fs.FsFrame(bwmap=[rng.getrandbits(64) for _ in range(80)])
-    case.fill(long_bwmap, chooser)
-    long_ploams = normal(52, 2)
-    long_payload = fs.FsFrame(bwmap=[rng.getrandbits(64)])
-    long_payload.xgem.append(fs.Xgem(unicast[0], case.payload(700), 1))
-    case.fill(long_payload, chooser)
-    for frame in (long_bwmap, long_ploams, long_payload):
-        cuts.append(len(case.plans))
-        add(frame)
-        for _ in range(3):
-            add(normal(rng.randint(1, 3), rng.randint(0, 1)))
-
-    for plan in cuts:
-        case.extra_info.append((lambda built, plan=plan: built.codeword_ends[plan * case.frame_cw] + 20,
-                                "PMA word index at which CONTROL[0] is written low"))
-    return case
-
-
 def case_trailer():
     case = Case("trailer", seed=1111, frame_cw=4)
     rng = case.rng
@@ -1137,33 +1120,6 @@ def case_trailer():
     return case
 
 
-CODEWORD_GAP_FRAMES = 8
-
-
-def case_codeword_gap():
-    """Encrypted payload at the decoder rate, more than AES can take, so codewords find no
-    decoder buffer slot. Which ones depends on timing, and the model decodes them all."""
-    case = Case("codeword_gap", seed=1313, frame_cw=16)
-    rng = case.rng
-    ports = [case.port(0x0030, 1), case.port(0x8030, 3)]
-    for ctx in (1, 2, 5, 6):
-        case.key(ctx)
-
-    def encrypted(length):
-        return fs.Xgem(rng.choice(ports), case.payload(length), rng.choice((1, 2)))
-
-    # a header in the last 8 bytes of every codeword but the last, then a 200-byte payload
-    for index in range(CODEWORD_GAP_FRAMES + 1):
-        frame = fs.FsFrame()
-        frame.xgem.append(encrypted(fs.DATA_BYTES - fs.HEADER_BYTES - frame.xgem_start() - fs.HEADER_BYTES))
-        for codeword in range(1, case.frame_cw):
-            case.pad_to(frame, codeword * fs.DATA_BYTES - fs.HEADER_BYTES, ports[0])
-            frame.xgem.append(encrypted(200))
-        case.fill(frame, lambda: encrypted(4))
-        case.add(PhyPlan(frame, delivered=index > 0, errors=[random_errors(rng, rs.T) for _ in range(case.frame_cw)]))
-    return case
-
-
 COUNTER_ALL = (1 << receive.COUNTERS) - 1
 CLEAR_FIRST = 0x1555
 CLEAR_SECOND = 0xFFFFE000 | (COUNTER_ALL & ~CLEAR_FIRST)
@@ -1171,6 +1127,7 @@ CLEAR_MIDDLE = 0x0AAA
 CLEAR_CORRECTED = 0x0005
 COINCIDENT_CODEWORDS = (14, 18, 22)
 COINCIDENT_SYMBOLS = (5, 9, 14)
+GAP_FRAMES = 5
 
 
 def case_counter_clear():
@@ -1289,6 +1246,25 @@ def case_counter_clear():
     final_quiet = len(case.plans)
     quiet_frame()
 
+    # Gap part: encrypted payload at the decoder rate, more than AES can take, so codewords
+    # find no decoder buffer slot. Which ones depends on timing, and the model decodes them
+    # all. A header in the last 8 bytes of every codeword but the last, then a 200-byte
+    # payload, 16 symbol errors in every codeword.
+    gap_first = len(case.plans)
+    gap_ports = unicast + broadcast
+
+    def encrypted(length):
+        return fs.Xgem(rng.choice(gap_ports), case.payload(length), rng.choice((1, 2)))
+
+    for _ in range(GAP_FRAMES):
+        frame = fs.FsFrame()
+        frame.xgem.append(encrypted(fs.DATA_BYTES - fs.HEADER_BYTES - frame.xgem_start() - fs.HEADER_BYTES))
+        for codeword in range(1, case.frame_cw):
+            case.pad_to(frame, codeword * fs.DATA_BYTES - fs.HEADER_BYTES, clear[0])
+            frame.xgem.append(encrypted(200))
+        case.fill(frame, lambda: encrypted(4))
+        case.add(PhyPlan(frame, errors=[random_errors(rng, rs.T) for _ in range(case.frame_cw)]))
+
     def limits(built):
         """The output FIFO truncates the long frame and drops the frames after it in its PHY frame."""
         kept = []
@@ -1377,6 +1353,8 @@ def case_counter_clear():
     for codeword in range(case.frame_cw):
         info.append((lambda built, codeword=codeword: case.output.codeword_symbols[sustained_plan * case.frame_cw + codeword],
                      "symbols corrected in each codeword of the sustained PHY frame"))
+    info.append((word_of(gap_first), "PMA word index of the first PHY frame of the gap part"))
+    info.append((GAP_FRAMES * case.frame_cw, "codewords in the gap part"))
     return case
 
 
@@ -1390,10 +1368,8 @@ CASES = {
     "contention": case_contention,
     "framing": case_framing,
     "overflow": case_overflow,
-    "framer_enable": case_framer_enable,
     "trailer": case_trailer,
     "counter_clear": case_counter_clear,
-    "codeword_gap": case_codeword_gap,
 }
 
 

@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
-"""Case of the codeword-drop reproduction, written as cases/decoder_rate, cases/errors and
-cases/codeword_gap."""
+"""Case of the codeword-drop reproduction, written as cases/decoder_rate and cases/errors."""
 
 import json
 import os
@@ -61,7 +60,7 @@ def main(argv):
     model_output = generate.check(case, built)
 
     generate.CASES_DIR = os.path.join(output, "cases")
-    for name in ("decoder_rate", "errors", "codeword_gap"):
+    for name in ("decoder_rate", "errors"):
         case.name = name
         info = generate.write_case(case, built, model_output)
 

@@ -46,22 +46,23 @@ if ! verilator --binary --timing -j "${BENCH_JOBS:-2}" --timescale 1ns/1ps --x-i
   exit 2
 fi
 
-# Runs of the testbench's own rule for dropped codewords (+test=codeword_gap): each
-# frame arrives whole or cut at the gap with the added word, nothing later in that FS frame
-# follows, and CW_DROPPED counts. One on the committed case, one on the case above.
+# Runs of the testbench's own rule for dropped codewords: each frame arrives whole or cut
+# at the gap with the added word, nothing later in that FS frame follows, and CW_DROPPED
+# counts. One in the gap part of the counter_clear run on the committed case, one on the
+# case above from the first codeword in sync (+gap_from_word).
 bench_runs=(
-  "codeword_gap +cases=$repository/tests/cases"
-  "codeword_gap_long +cases=$work/case/cases"
+  "counter_clear counter_clear +cases=$repository/tests/cases"
+  "decoder_rate_long decoder_rate +cases=$work/case/cases +gap_from_word=0"
 )
 status=0
 summary=()
 cd "$work" || exit 2
 for run in "${bench_runs[@]}"; do
-  read -r name extra <<< "$run"
+  read -r name test extra <<< "$run"
   echo
-  echo "=== run $name: +test=codeword_gap $extra"
+  echo "=== run $name: +test=$test $extra"
   # shellcheck disable=SC2086
-  "$work/obj/dstc_tb" +verilator+seed+1 +test=codeword_gap $extra "+period_ns=$period" \
+  "$work/obj/dstc_tb" +verilator+seed+1 "+test=$test" $extra "+period_ns=$period" \
     "+drop_trace=$work/trace.$name.txt" > "$work/run.$name.log" 2>&1
   grep '^SETUP\|^ERROR\|^DROP\|^COUNTER\|^RESULT frames\|^RESULT dropped\|^BENCH' "$work/run.$name.log"
   # finished: the results after the drain were printed, not only a verdict at a load error or the watchdog
