@@ -90,10 +90,6 @@
       "+test=framer_enable",
       "+test=trailer",
       "+test=counter_clear",
-      "+test=sfc_jump",
-      "+test=sfc_miscorrect",
-      "+test=sfc_rx_reset",
-      "+test=failed_locator",
       "+test=key_churn"
     ]
   },

@@ -268,16 +268,20 @@ caught. The figures below are release 1.0's.
 Superframe counter, failed locators and key expansion
 -----------------------------------------------------
 
-Five runs cover the framer's check of the received superframe counter
+Three runs cover the framer's check of the received superframe counter
 (*Sakhalin-DSTC interface*, *PMA input and frame sync*), codewords that fail with a
 register length above t (*Packet output*), and AES while key expansions follow each
-other (*Shared resources*). The testbench's own document describes them
-(*Top-level testbench*, *Runs*), and the cases' README gives how their streams are
-drawn. Their expected files come from the model, which leaves sync at the second
-correctable SFC in a row that disagrees with the local counter. The generator's own
-check was seen to fail on a scratch copy of the model without that rule ("PHY frames
-received in sync [1, 2, 3, 4, 5, 6, 7, 8, 9] differ from the plan [1, 2, 3, 4, 7, 8,
-9]" for sfc_jump).
+other (*Shared resources*). The split_sync run takes the first in its last 23 PHY
+frames, the errors run the second in its last 9, and key_churn the third. The
+testbench's own document describes them (*Top-level testbench*, *Runs*), and the
+cases' README gives how their streams are drawn. The expected files of split_sync
+come from the model, which leaves sync at the second correctable SFC in a row that
+disagrees with the local counter. The model's self-test was seen to fail on a
+scratch copy of the model without that rule ("sync lost at the second disagreeing
+SFC, then pre-sync and sync"), and so was the generator's own check ("PHY frames
+received in sync [1, 2, 3, 4, 5, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17, 20, 21, 22,
+23, 24, 25, 26, 28, 29, 30, 31, 32] differ from the plan [1, 2, 3, 4, 5, 8, 9, 10,
+11, 12, 15, 16, 17, 20, 21, 24, 25, 26, 28, 31, 32]").
 
 Each run was seen to fail on the RTL of commit 0541346:
 
@@ -288,39 +292,37 @@ Each run was seen to fail on the RTL of commit 0541346:
    * - run
      - errors on the RTL of 0541346
      - seconds
-   * - sfc_jump
-     - "SYNC_LOSSES reads 0, expected 1", "CW_UNCORRECTABLE reads 18, expected
-       3", and no frame after the jump arrives (23 of 53 lost)
-     - 0.5
-   * - sfc_miscorrect
-     - "SYNC_LOSSES reads 1, expected 2", "CW_UNCORRECTABLE reads 18, expected
-       6", and no frame after the miscorrected SFC arrives (19 of 53 lost)
-     - 0.5
-   * - sfc_rx_reset
-     - "SYNC_LOSSES reads 0, expected 1", "CW_UNCORRECTABLE reads 17, expected
-       5", and no frame after the rx reset arrives (20 of 39 lost)
-     - 0.5
-   * - failed_locator
-     - "expected frame 22 (Port-ID 1301, 3 words, codewords 9 to 9) was not
-       delivered" and the 8 frames after it in that FS frame, "XGEM_HEC_ERRORS
-       reads 1, expected 0"
-     - 0.4
+   * - errors
+     - "expected frame 120 (Port-ID f310, 1 words, codewords 41 to 41) was not
+       delivered" and the 11 frames after it in that FS frame, "XGEM_HEC_ERRORS
+       reads 2, expected 1"
+     - 0.8
+   * - split_sync
+     - "CW_CORRECTED reads 35, expected 61", "SYNC_LOSSES reads 2, expected 5",
+       and no frame after the counter jump arrives until the missed PSyncs,
+       nor after the miscorrected SFC (108 of 183 lost)
+     - 1.5
    * - key_churn
      - "CW_DROPPED reads 1, expected 0", then a frame with wrong data and
        ``pkt_error`` low ("packet mismatch, received frame of 1 words (Port-ID
        9601) against expected frame 3085"), 636 of 3,766 frames lost
      - 1.5
 
-The seconds are those of ``scripts/run_bench.sh``, in which the seventeen runs of
-``design.json`` take 17.4 s together on that RTL. Without the ``KEY_CONTEXT``
-writes, the key_churn case passes on the same RTL (run as an ordinary case with
-random ``pkt_ready``), so its failure comes from the key expansions.
+On that RTL the framer stays in sync with a wrong counter after the jump, and only
+the missed PSyncs of the next scenario bring it back, so the last scenario of
+split_sync is not reached there in sync with the right counter. Scratch copies of
+the case with the earlier scenarios made plain traffic (same PMA word positions, so
+the rx reset loses the same words) fail there on their own: without the jump,
+"SYNC_LOSSES reads 2, expected 4" (59 of 218 frames lost), and without the jump and
+the miscorrected SFC, "SYNC_LOSSES reads 1, expected 2" (32 of 294 lost). Both
+copies pass on the repaired RTL. Without the ``KEY_CONTEXT`` writes, the key_churn
+case passes on the RTL of 0541346 (run as an ordinary case with random
+``pkt_ready``), so its failure comes from the key expansions.
 
-With the repaired framer, decoder, AES unit and delineator (commits cd7cc3d,
-ee9eb46, 38e1a7b and f061d45) merged with this bench in a scratch copy, all
-seventeen runs pass, in 14.5 s together. The five runs above then take 0.3, 0.3,
-0.3, 0.3 and 1.4 s, and in sfc_rx_reset ``SYNC_LOSSES`` reads 1 and
-``PSBD_HEC_ERRORS`` 0.
+On the repaired RTL the three runs pass, and in split_sync ``SYNC_LOSSES`` reads 5
+and ``PSBD_HEC_ERRORS`` 0. Placed one word earlier or two later, the same rx reset
+does not lose exactly 508 words, and the run then fails only with "PSBD_HEC_ERRORS
+reads 2, expected 0", while every frame still matches.
 
 Project checks
 --------------

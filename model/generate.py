@@ -526,11 +526,32 @@ def case_errors():
     frame.ploams.append(case.payload(48))
     case.fill(frame, chooser)
     case.add(PhyPlan(frame, errors=light_errors()))
+
+    # Frames 10 to 18 come from their own generator, so the frames before stay as they
+    # were. In each, codeword 1, 2, 3, 0 in turn fails with a register length above t and
+    # errors only on payload and parity bytes.
+    original = case.rng
+    case.rng = rng = random.Random(1313)
+    short = mixed_chooser(case, clear, unicast, broadcast, rejected, lengths=(4, 40))
+    for index in range(1, 10):
+        frame = fs.FsFrame(bwmap=[rng.getrandbits(64) for _ in range(rng.randint(1, 2))],
+                           ploams=[case.payload(48)] if index in (2, 6) else [])
+        case.fill(frame, short)
+        errors = light_errors()
+        codeword = index % case.frame_cw
+        low = codeword * fs.DATA_BYTES
+        headers, payload = xgem_positions(frame)
+        allowed = [p - low for p in payload if low <= p < low + fs.DATA_BYTES] + list(range(fs.DATA_BYTES, rs.N))
+        errors[codeword] = long_locator_errors(rng, allowed, [p - low for p in headers if low <= p < low + fs.DATA_BYTES])
+        case.add(PhyPlan(frame, errors=errors))
+    case.rng = original
     return case
 
 
-def case_split_sync():
-    case = Case("split_sync", seed=404, frame_cw=4)
+def make_split_sync(seed):
+    """Split headers and PSync errors in frames 0 to 9, then the superframe counter
+    scenarios, drawn from seed."""
+    case = DisturbedCase("split_sync", seed=404, frame_cw=4)
     rng = case.rng
     clear = [case.port(0x0400, 1)]
     unicast = [case.port(0x0401, 1)]
@@ -593,6 +614,7 @@ def case_split_sync():
         case.add(plan)
     case.extra_info.append((lambda built: built.frame_starts[6], "PMA word index of the PHY frame at which sync is lost"))
     case.extra_info.append((lambda built: built.frame_starts[8], "PMA word index of the PHY frame that is in sync again"))
+    superframe_counter_scenarios(case, seed, clear, unicast, broadcast, rejected)
     return case
 
 
@@ -1384,7 +1406,7 @@ CASES = {
     "workload": case_workload,
     "decoder_rate": case_decoder_rate,
     "errors": case_errors,
-    "split_sync": case_split_sync,
+    "split_sync": lambda: searched(make_split_sync, 1411),
     "backpressure": case_backpressure,
     "resets": case_resets,
     "contention": case_contention,
@@ -1441,9 +1463,13 @@ class DisturbedCase(Case):
         jump = sum(value for plan, value in self.jumps.items() if plan <= index)
         return (self.sfc0 + index + jump) & phy.MASK51
 
+    @property
+    def frame_words(self):
+        return (phy.PSBD_BYTES + self.frame_cw * phy.CODEWORD_BYTES) // 2
+
     def frame_start(self, index):
         """PMA word that holds the first PSync bit of PHY frame index."""
-        return self.idle_words + index * (phy.PSBD_BYTES + self.frame_cw * phy.CODEWORD_BYTES) // 2
+        return self.idle_words + index * self.frame_words
 
     def seen(self, built):
         """The PMA words and codeword ends as the framer sees them, without the words
@@ -1538,46 +1564,6 @@ def searched(make, seed, attempts=64):
     raise SystemExit("no seed from {} on gives the planned outcome".format(seed))
 
 
-def sfc_traffic(case, base):
-    rng = case.rng
-    clear = [case.port(base, 1)]
-    unicast = [case.port(base + 1, 1)]
-    broadcast = [case.port(base | 0x8000, 3)]
-    rejected = [case.port(base + 2, 0)]
-    for ctx in (1, 2, 5, 6):
-        case.key(ctx)
-    chooser = mixed_chooser(case, clear, unicast, broadcast, rejected)
-
-    def add(delivered=True, ploams=0, **options):
-        frame = fs.FsFrame(bwmap=[rng.getrandbits(64) for _ in range(rng.randint(1, 2))],
-                           ploams=[case.payload(48) for _ in range(ploams)])
-        case.fill(frame, chooser)
-        errors = [random_errors(rng, rng.randint(0, 16)) for _ in range(case.frame_cw)]
-        return case.add(PhyPlan(frame, delivered=delivered, errors=errors, **options))
-
-    return add, unicast
-
-
-def make_sfc_jump(seed):
-    """The OLT's superframe counter jumps at frame 4 while its frame timing stays. Frame 4
-    is received with the local counter (a first disagreeing SFC), frame 5 is lost at the
-    second, frame 6 is pre-sync, and traffic resumes at frame 7."""
-    case = DisturbedCase("sfc_jump", seed=seed, frame_cw=3)
-    add, _ = sfc_traffic(case, 0x0D00)
-    add(delivered=False)
-    for index in range(1, 4):
-        add(ploams=int(index == 2))
-    case.jumps[4] = case.rng.randint(2, 1 << 40)
-    add(delivered=False)
-    case.disturbed.add(4)
-    case.garbled.add(4)
-    add(delivered=False)
-    add(delivered=False)
-    for index in range(7, 10):
-        add(ploams=int(index == 8))
-    return case
-
-
 def miscorrected_sfc(rng, sfc):
     """Four bit errors in the SFC structure that the HEC takes for another correctable SFC."""
     structure = hec.encode(sfc)
@@ -1588,75 +1574,93 @@ def miscorrected_sfc(rng, sfc):
             return pattern
 
 
-def make_sfc_miscorrect(seed):
-    """Sync is lost at frame 4 by two missed PSyncs. Frame 5 is pre-sync, and the SFC
-    structure of frame 6, which confirms sync, has four bit errors that decode as another
-    SFC. Frames 6 and 7 are received with that counter, frame 8 is lost at the second
-    disagreeing SFC, frame 9 is pre-sync, and traffic resumes at frame 10."""
-    case = DisturbedCase("sfc_miscorrect", seed=seed, frame_cw=3)
-    rng = case.rng
-    add, _ = sfc_traffic(case, 0x0E00)
-    add(delivered=False)
-    for index in range(1, 3):
-        add(ploams=int(index == 1))
-    add(psync=phy.PSYNC ^ flips(rng, 3))
-    add(delivered=False, psync=phy.PSYNC ^ flips(rng, 3))
-    add(delivered=False)
-    add(delivered=False, sfc_flips=miscorrected_sfc(rng, case.line_sfc(6)))
-    add(delivered=False)
-    case.disturbed |= {6, 7}
-    case.garbled |= {6, 7}
-    add(delivered=False)
-    add(delivered=False)
-    for index in range(10, 12):
-        add(ploams=int(index == 10))
-    return case
-
-
 # An rx reset loses the words of its pulse, those still in the rx FIFO when it falls and
 # those of its release, a few more than its rx_clk cycles with the phase of the clocks.
 # With the bench's placement (the pulse falls after the sampling of the third word past
-# the model's first lost word) 376 cycles lose one PHY frame at FRAME_CW 3.
-RX_SLIP_CYCLES = 376
-RX_SLIP_WORDS = 384
+# the model's first lost word) RX_SLIP_CYCLES cycles lose one PHY frame at FRAME_CW 4.
+RX_SLIP_CYCLES = 501
 RX_SLIP_HELD = 3
 
 
-def make_sfc_rx_reset(seed):
-    """rx_rst_n falls in codeword 1 of frame 3, inside the payload of a frame that runs to
-    the FS trailer, and the words lost make exactly one PHY frame. The rest of frame 3 is
-    taken from frame 4, so codewords 1 and 2 fail, and every later PSync is where the
-    framer expects it. Frame 5 is received with a counter one behind (a first disagreeing
-    SFC), frame 6 is lost at the second, frame 7 is pre-sync, and traffic resumes at
-    frame 8."""
-    case = DisturbedCase("sfc_rx_reset", seed=seed, frame_cw=3)
-    rng = case.rng
-    add, unicast = sfc_traffic(case, 0x0F00)
-    add(delivered=False)
-    for index in range(1, 3):
-        add(ploams=int(index == 1))
+def superframe_counter_scenarios(case, seed, clear, unicast, broadcast, rejected):
+    """Three scenarios after the frames so far, each from sync with traffic flowing, drawn
+    from their own generator so the frames before stay as they were. With n the first
+    new frame:
 
-    # short frames, then one whose payload runs from codeword 0 to the trailer
+    - The OLT's superframe counter jumps at n + 2 while its frame timing stays. Frame n + 2
+      is received with the local counter (a first disagreeing SFC), n + 3 is lost at the
+      second, n + 4 is pre-sync, and traffic resumes at n + 5.
+    - Frames n + 7 and n + 8 miss their PSync by three bits, so sync is lost at n + 8, and
+      n + 9 is pre-sync. The SFC structure of n + 10, which confirms sync, has four bit
+      errors that decode as another SFC. Frames n + 10 and n + 11 are received with that
+      counter, n + 12 is lost at the second disagreeing SFC, n + 13 is pre-sync, and
+      traffic resumes at n + 14.
+    - rx_rst_n falls in codeword 1 of n + 16, inside the payload of a frame that runs to the
+      FS trailer, and the words lost make exactly one PHY frame. The rest of n + 16 is taken
+      from n + 17, so its later codewords fail, and every later PSync is where the framer
+      expects it. Frame n + 18 is received with a counter one behind, n + 19 is lost at the
+      second disagreeing SFC, n + 20 is pre-sync, and traffic resumes at n + 21."""
+    original = case.rng
+    case.rng = rng = random.Random(seed)
+    chooser = mixed_chooser(case, clear, unicast, broadcast, rejected)
+
+    def add(delivered=True, ploams=0, **options):
+        frame = fs.FsFrame(bwmap=[rng.getrandbits(64) for _ in range(rng.randint(1, 2))],
+                           ploams=[case.payload(48) for _ in range(ploams)])
+        case.fill(frame, chooser)
+        errors = [random_errors(rng, rng.randint(0, 16)) for _ in range(case.frame_cw)]
+        return case.add(PhyPlan(frame, delivered=delivered, errors=errors, **options))
+
+    def here():
+        return len(case.plans)
+
+    # superframe counter jump
+    add(ploams=1)
+    add()
+    case.jumps[here()] = rng.randint(2, 1 << 40)
+    case.disturbed.add(here())
+    case.garbled.add(here())
+    add(delivered=False)
+    add(delivered=False)
+    add(delivered=False)
+    add()
+    add(ploams=1)
+
+    # two missed PSyncs, then a miscorrected SFC confirms sync
+    add(psync=phy.PSYNC ^ flips(rng, 3))
+    add(delivered=False, psync=phy.PSYNC ^ flips(rng, 3))
+    add(delivered=False)
+    case.disturbed |= {here(), here() + 1}
+    case.garbled |= {here(), here() + 1}
+    add(delivered=False, sfc_flips=miscorrected_sfc(rng, case.line_sfc(here())))
+    add(delivered=False)
+    add(delivered=False)
+    add(delivered=False)
+    add(ploams=1)
+    add()
+
+    # rx reset that loses one PHY frame: short frames, then one whose payload runs from
+    # codeword 0 to the trailer
+    index = here()
     frame = fs.FsFrame(bwmap=[rng.getrandbits(64)])
     for _ in range(rng.randint(3, 6)):
         frame.xgem.append(fs.Xgem(unicast[0], case.payload(rng.randint(4, 16)), rng.choice((0, 1))))
     frame.xgem.append(fs.Xgem(unicast[0], case.payload(case.room(frame) - fs.HEADER_BYTES), 1))
     case.add(PhyPlan(frame, delivered=False, errors=[random_errors(rng, rng.randint(0, 16)) for _ in range(case.frame_cw)]))
-    case.disturbed.add(3)
-    first = case.frame_start(3) + phy.PSBD_BYTES // 2 + phy.CODEWORD_BYTES // 2 + 60
-    case.slip = (first, RX_SLIP_WORDS)
-
+    case.disturbed.add(index)
+    first = case.frame_start(index) + phy.PSBD_BYTES // 2 + phy.CODEWORD_BYTES // 2 + 60
+    case.slip = (first, case.frame_words)
+    add(delivered=False)
+    case.disturbed.add(here())
+    case.garbled.add(here())
     add(delivered=False)
     add(delivered=False)
-    case.disturbed.add(5)
-    case.garbled.add(5)
     add(delivered=False)
-    add(delivered=False)
-    for index in range(8, 10):
-        add(ploams=int(index == 8))
+    add(ploams=1)
+    add()
     case.extra_info.append((first + RX_SLIP_HELD - 1, "PMA word after whose sampling rx_rst_n falls"))
     case.extra_info.append((RX_SLIP_CYCLES, "rx_clk cycles that rx_rst_n is held low"))
-    return case
+    case.rng = original
 
 
 def long_locator_errors(rng, allowed, headers):
@@ -1685,34 +1689,6 @@ def xgem_positions(frame):
         payload += range(start, start + len(item.payload))
         position += item.size
     return headers, payload
-
-
-def case_failed_locator():
-    """In every PHY frame in sync one codeword fails with 33 to 72 symbol errors, all on
-    payload and parity bytes, with a register length above t. Every XGEM header is intact
-    on the line."""
-    case = Case("failed_locator", seed=1313, frame_cw=3)
-    rng = case.rng
-    clear = [case.port(0x1300, 1)]
-    unicast = [case.port(0x1301, 1)]
-    broadcast = [case.port(0x9300, 3)]
-    rejected = [case.port(0x1302, 0)]
-    for ctx in (1, 2, 5, 6):
-        case.key(ctx)
-    chooser = mixed_chooser(case, clear, unicast, broadcast, rejected, lengths=(4, 40))
-    for index in range(10):
-        frame = fs.FsFrame(bwmap=[rng.getrandbits(64) for _ in range(rng.randint(1, 2))],
-                           ploams=[case.payload(48)] if index in (2, 6) else [])
-        case.fill(frame, chooser)
-        errors = [random_errors(rng, rng.randint(0, 16)) for _ in range(case.frame_cw)]
-        if index > 0:
-            codeword = index % case.frame_cw
-            low = codeword * fs.DATA_BYTES
-            headers, payload = xgem_positions(frame)
-            allowed = [p - low for p in payload if low <= p < low + fs.DATA_BYTES] + list(range(fs.DATA_BYTES, rs.N))
-            errors[codeword] = long_locator_errors(rng, allowed, [p - low for p in headers if low <= p < low + fs.DATA_BYTES])
-        case.add(PhyPlan(frame, delivered=index > 0, errors=errors))
-    return case
 
 
 KEY_CHURN_FRAMES = 8
@@ -1744,10 +1720,6 @@ def case_key_churn():
 
 
 CASES.update({
-    "sfc_jump": lambda: searched(make_sfc_jump, 1410),
-    "sfc_miscorrect": lambda: searched(make_sfc_miscorrect, 1420),
-    "sfc_rx_reset": lambda: searched(make_sfc_rx_reset, 1430),
-    "failed_locator": case_failed_locator,
     "key_churn": case_key_churn,
 })
 

@@ -188,12 +188,16 @@ def check_counter_clear():
 
 
 def check_sfc_resync():
-    case = generate.make_sfc_jump(1410)
+    case = generate.CASES["split_sync"]()
     built = case.build()
-    framing = phy.receive(built.words, case.frame_cw)
-    received = [built.frame_starts.index(frame.start_bit // 16) for frame in framing.frames]
+    words, _ = case.seen(built)
+    framing = phy.receive(words, case.frame_cw)
+    first, count = case.slip
+    starts = [frame.start_bit // 16 for frame in framing.frames]
+    received = [built.frame_starts.index(start + count if start >= first else start) for start in starts]
     expect("sync lost at the second disagreeing SFC, then pre-sync and sync",
-           received == [1, 2, 3, 4, 7, 8, 9] and framing.sync_losses == 1 and framing.psbd_hec_errors == 0)
+           received == [1, 2, 3, 4, 5, 8, 9, 10, 11, 12, 15, 16, 17, 20, 21, 24, 25, 26, 28, 31, 32]
+           and framing.sync_losses == 5 and framing.psbd_hec_errors == 0)
 
 
 def main():
