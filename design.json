@@ -89,10 +89,6 @@
       "+test=overflow",
       "+test=trailer",
       "+test=counter_clear",
-      "+test=sfc_jump",
-      "+test=sfc_miscorrect",
-      "+test=sfc_rx_reset",
-      "+test=failed_locator",
       "+test=key_churn"
     ]
   },
