@@ -91,11 +91,9 @@ def receive(words, frame_cw):
                 break
             sfc, sfc_status = structure(found + 64)
             pon, pon_status = structure(found + 128)
-            if sfc_status == hec.UNCORRECTABLE or pon_status == hec.UNCORRECTABLE:
-                search = found + 1
-                continue
             stored_sfc = sfc
             stored_pon = pon
+            result.psbd_hec_errors += int(sfc_status == hec.UNCORRECTABLE) + int(pon_status == hec.UNCORRECTABLE)
             state = PRESYNC
             expected = found + length
             continue
@@ -112,6 +110,7 @@ def receive(words, frame_cw):
                 state = HUNT
                 search = expected - length + 1
                 continue
+            result.psbd_hec_errors += int(sfc_status == hec.UNCORRECTABLE) + int(pon_status == hec.UNCORRECTABLE)
             if sfc_status == hec.UNCORRECTABLE or pon_status == hec.UNCORRECTABLE:
                 expected += length
                 continue
