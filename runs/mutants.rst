@@ -184,3 +184,37 @@ they start from zeros, as the check's own proofs do. The mutants check was not
 given these proofs, so it still lists the three as survivors. Its bars are met
 without them: 27 of 30 and 17 of 20 in the CI run of 63a0316, whose bench has
 the new checks of the resets run.
+
+Repaired RTL of release 1.2
+---------------------------
+
+``make quick`` at 168e110 (the repaired RTL, the twelve runs of the folded
+bench) ends::
+
+   PASS  coverage     3 of 3 items passed, 36 s
+   PASS  mutants      2 of 2 items passed, 345 s
+
+Over all modules 26 of the 30 drawn are caught (two more drawn were proved
+equivalent and one set aside, and were replaced); in control logic 18 of 20.
+The survivors are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - mutant
+     - why no run catches it
+   * - 5, ``portid_filter.sv:252``, reject during the table clear stuck at 0
+     - as before: the clear ends long before the framer delivers a frame
+   * - 11, ``apb_bridge.sv:137``, the load condition of ``held_write``
+       inverted
+     - new in this draw. The register then follows ``apb_write`` in every cycle
+       but the start of an access. The core samples it while the access is
+       still waiting for ``apb_ready``, and APB holds ``apb_write`` over the whole
+       access, so only a master that breaks the protocol would show it. Not
+       proved; no run drives such a master.
+   * - 24 and 25, the output FIFO's chip enable stuck at 1 and the attribute
+       RAM's test mode stuck at 0
+     - as before: idle reads and test-mode behaviour of the macros
+   * - 92 and 96 (control)
+     - the two that ``tb/mutants/prove.py`` shows equivalent (above)
