@@ -352,3 +352,33 @@ Not checked
   dropped codeword that held a frame's header (frame 157) lost that frame.
 - The sign-off command was not run. The study changes no design file.
 
+
+Repair (release 1.2)
+--------------------
+
+The codeword buffer now marks the next codeword that takes a slot after one was
+dropped (or cut off by a new first word), and the mark reaches the delineator
+with that codeword's first word. There it ends a frame in progress with the
+end word, drops a cut BWmap or PLOAM, and discards the rest of the FS frame
+until the next FS frame start, as *Sakhalin-DSTC interface*, *Packet output*
+now states. ``make codeword-drop`` on 3962e29 ends::
+
+   decoder_rate: 3 codewords dropped, no frame with wrong data and without pkt_error
+   decoder_rate_hold: 3 codewords dropped, no frame with wrong data and without pkt_error
+   line_rate: 0 codewords dropped, no frame with wrong data and without pkt_error
+   line_rate_hold: 0 codewords dropped, no frame with wrong data and without pkt_error
+   RESULT: every frame across a dropped codeword arrived whole or cut at the gap
+
+The frames of the table above are now cut after 403, 89 and 28 words. The
+bench's own case for the rule is the gap part of the counter_clear run (five
+PHY frames at the decoder rate after its last checkpoint): on release 1.1's
+RTL it fails with "packet mismatch across dropped codewords (neither whole nor
+cut at a gap, pkt_error 0 on the last word)" and ``CW_DROPPED`` 14, and on the
+repaired RTL it passes with 5 codewords dropped and 5 frames cut at the gap.
+Every drop there falls on a payload's only codeword, so that run cuts frames
+after 0 words; cuts partway through a frame are seen only in the longer case
+of ``make codeword-drop``, a CI step outside sign-off's twelve runs.
+
+Drops still happen at the decoder rate with encrypted payload back to back,
+which never comes from the PMA. At line rate the key_churn run drops none,
+with key expansions back to back.
