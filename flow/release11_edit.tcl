@@ -4,8 +4,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-set_dont_use $::env(DONT_USE_CELLS)
 read_db $::env(RESULTS_DIR)/6_0_release10.odb
+set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source [file join [file dirname [info script]] stage_report.tcl]
 
