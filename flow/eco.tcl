@@ -60,8 +60,10 @@ if {[eco_worst_slack min] >= $::env(DSTC_ECO_HOLD_MARGIN)} {
   foreach inst [$block getInsts] {
     dict set masters_before [$inst getName] [[$inst getMaster] getName]
   }
-  repair_timing -setup -setup_margin 0 -match_cell_footprint -skip_buffering -skip_gate_cloning \
-    -skip_pin_swap -skip_buffer_removal
+  # Threshold-voltage swaps only: with the approved list set, sizing within a
+  # footprint also offered wider cells (BUFx2 to BUFx3), which need legalization.
+  repair_timing -setup -setup_margin 0 -match_cell_footprint -sequence vt_swap -skip_buffering \
+    -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
   set setup_after [eco_worst_slack max]
   set hold_after [eco_worst_slack min]
   puts [format "ECO: swaps of the same footprint: setup %.1f ps, hold %.1f ps" $setup_after $hold_after]
