@@ -12,7 +12,7 @@ synth = "build/flow/results/asap7/dstc/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/dstc/$variant/6_final.odb"
 gds = "build/flow/results/asap7/dstc/$variant/6_final.gds"
 
-# Hand-off views, committed from run closure-2-eco and compared with the ones
+# Hand-off views, committed from run closure-4 and compared with the ones
 # that make views has just built
 [[rebuilt]]
 committed = "views/dstc.lef"
