@@ -231,8 +231,11 @@ it, so every functional flop has a scan twin. A reset of one domain alone leaves
 the others consistent: the rx FIFO holds both pointers at zero while either
 ``rx_rst_n`` or ``core_rst_n`` is active and the framer returns to hunt; the APB
 bridge answers every access with ``apb_slverr`` while the core is in reset; and
-``presetn`` alone clears only the bridge and ``irq``. *Sakhalin-DSTC interface*,
-*Resets*, gives each case.
+``presetn`` alone clears only the bridge and ``irq``. The valid, ready and
+interrupt outputs (``pkt_valid``, ``bwm_valid``, ``apb_ready``, ``apb_slverr``,
+``irq``) are their registers gated with the domain's reset, so they fall with
+the pin and not at the next edge. *Sakhalin-DSTC interface*, *Resets*, gives
+each case.
 
 
 Test
@@ -419,8 +422,8 @@ The routed database is not edited by hand. ``make flow-eco`` runs
 ``flow/eco.tcl`` on the final database and its extraction, with the
 constraints read against the routed tree. Where hold needs no repair (the
 ECO's hold margin is 0: the room comes from the flow's 15 ps before routing),
-setup is repaired by swapping cells for others of the same footprint, so no
-wire changes and the routed database goes to the final report and GDS as it
+setup is repaired by swapping cells for their other threshold-voltage
+flavours, which have the same footprint and pins, so no wire changes and the routed database goes to the final report and GDS as it
 is. ``repair_timing`` only chooses those swaps: made inside it, a swap left
 the swapped cell's nets without wires (run closure-2-eco). ``flow/eco.tcl``
 writes them to a list, and ``flow/eco_swap.tcl`` applies them to the routed
@@ -434,7 +437,11 @@ sign-off, the views and the project's own checks read.
 Release 1.1 ECO
 ---------------
 
-Release 1.1 adds ``COUNTER_CLEAR`` (*Sakhalin-DSTC interface*, *Registers*)
+This section describes release 1.1 as it was built at commit 992ff8c. From
+release 1.2 on, ``rtl/`` carries the change and the design is laid out anew,
+so the ECO's scripts and patch stay in the tree outside the build.
+
+Release 1.1 added ``COUNTER_CLEAR`` (*Sakhalin-DSTC interface*, *Registers*)
 as a functional ECO on release 1.0's signed-off database, the swap path's
 output, the way a late change is made before tape-out. Release 1.0's
 ``rtl/`` and ``tb/`` stay as they are, and so do the scripts that build its
@@ -511,8 +518,11 @@ timing across a hierarchy to add to its figures.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 1113b93: the files under ``rtl/`` and
-``macros/models/`` of that commit are the ones the sign-off run is made on. The
+Release 1.0's RTL was frozen at commit 1113b93. Release 1.2's RTL is that of
+commit 52afa81: release 1.1's counter clear and the repairs of the framer's
+superframe check, the dropped-codeword gap, frames cut at the trailer,
+outputs in reset, failed codewords above t and round-key writes during
+expansion. The
 first full pass to GDS (run ``route-2``, RTL 52e22e6) asked for no change of
 structure: setup and hold were met by the flow, and the gate-level runs of the
 bench passed on the synthesized netlist. One change came from a failing test:
