@@ -338,3 +338,23 @@ otherwise. Each run has a record beside this file.
      - 
      - 
      - codeword_drop.rst
+   * - closure-4-base
+     - 7c91dd5 (release 1.1's RTL in rtl/, flow to GDS from an empty folder, not signed off)
+     - GDS of the base flow, to see whether it closes without the ECO
+     - -12.4 (flow report, SS)
+     - -22.5
+     - +5.6 (flow report, FF)
+     - 0
+     - 0
+     - 
+     - closure4.rst
+   * - closure-4
+     - 52afa81 (repaired RTL, flow to GDS from an empty folder), ECO stage at 9b254eb
+     - GDS and ECO (three Vt swaps)
+     - -8.6 before the ECO, +12.3 after (flow report, SS)
+     - 0 after the ECO
+     - +4.3 (flow report, FF)
+     - 0
+     - 0
+     - 71,177 cells after synthesis, 17,934.9 um2
+     - closure4.rst

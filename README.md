@@ -6,76 +6,57 @@ framer, RS(248,216) decoder, XGEM delineator, Port-ID filter, AES-128 CTR, and
 OpenROAD-flow-scripts on ASAP7, on an approved cell list, at 941 ps, with nine
 SRAM macros, as one flat level `dstc`.
 
-![routed layout, run closure-3](runs/closure3_routed.png)
+![routed layout, run closure-4](runs/closure4_routed.png)
 
-**Status: release 1.0 and release 1.1 signed off** (run `signoff-r11-2`,
-below); a functional miss that no sign-off run covers is open in both
-(codeword drop, under *Open items*). Release 1.1 adds the `COUNTER_CLEAR`
-register as a functional ECO on release 1.0's signed-off database (*Release
-1.1*). `make signoff` builds release 1.0 and signs it off as before, then
-builds the ECO and signs it off with its own configuration
-(`signoff/dstc_release11.toml`). What stays open is listed under *Open
-items*; `signoff/pending` keeps two own rows, neither part of `make
-signoff`: the decoder-rate run at `CHIEN_PAR` = 2 (the design uses 3), and
-`codeword-drop`, a frame across a codeword that the decoder dropped, which
-arrives without `pkt_error` (below).
+**Status: release 1.2 SIGNOFF_STATUS** Release 1.2 is a new layout of the
+repaired RTL: release 1.1's `COUNTER_CLEAR` register now stands in `rtl/`,
+beside the repairs listed below, and the design went through the flow and its
+ECO stage again (run closure-4). `make signoff` builds it and signs it off with
+`signoff/dstc.toml`. What stays open is listed under *Open items*;
+`signoff/pending` keeps one own row, the decoder-rate run at `CHIEN_PAR` = 2
+(the design uses 3).
+
+## Release 1.2
+
+Release 1.2 is commit RELEASE12_COMMIT: the design, flow and ECO that run
+signoff-r12 signed off. Its RTL (commit 52afa81) mends these faults of the
+RTL of releases 1.0 and 1.1, each with a bench run that failed before the
+repair and passes after it (`doc/verification.rst`):
+
+| fault | repair | bench run |
+|---|---|---|
+| The framer stayed in sync with a wrong superframe counter after an rx reset that lost exactly one PHY frame, an OLT counter jump or a miscorrected SFC at acquisition, and every later codeword failed. | In sync, two correctable SFCs in a row that disagree with the local counter are a loss of sync (*PMA input and frame sync*). | split_sync |
+| A frame across a codeword dropped for lack of a decoder slot arrived at full length with wrong data and without `pkt_error`. | The codeword buffer marks the next codeword after a drop; the delineator ends the frame at the gap with the added word and discards the rest of the FS frame (*Packet output*). | counter_clear (gap part), `make codeword-drop` |
+| A frame cut at the FS trailer lost its last half word, its added word carried keystream, and it escaped the four-frame limit. | The half word leaves before the end word, which is a frame-stream beat of its own that the Port-ID filter, AES and the FIFO treat as such. | trailer |
+| `pkt_valid`, `bwm_valid`, `apb_ready`, `apb_slverr` and `irq` were still high at the first edge after their reset fell. | Each is its register gated with the domain's reset. | resets |
+| A failed codeword whose locator register length exceeded 16 got corrections written into it, changing XGEM headers. | The solver passes the failure on, and no correction is written. | errors |
+| Back-to-back key expansions slowed AES to a block in 12 cycles, so codewords were dropped at line rate with the shortest encrypted frames. | Round keys are written only in cycles that the cipher does not use. | key_churn |
+| Repair sessions of the floorplan, the ECO and release 1.1's edit could choose cells outside the approved list. | Every session that can insert or resize cells sets the approved list. | cell audit of every stage |
+
+The bench's top-level runs were folded to the sign-off command's limit of
+twelve, and the reset checks act from the first edge after a reset falls.
+
+The flow is release 1.0's, with the approved list also set in the floorplan
+hook. The base flow ends 8.6 ps short of setup at SS, and the ECO stage swaps
+three buffers of the AES S-box trees to SLVT, with no wire changed (run
+closure-4, `runs/closure4.rst`). `make signoff SIGNOFF_RECORD=1 JOBS=14` at
+SIGNOFF_COMMIT (run `signoff-r12`, on that build) ended, in the command's
+words:
+
+SIGNOFF_LINES
+
+Release 1.1's ECO (`flow/release11.mk`, `flow/release11_edit.tcl`,
+`flow/release11_route.tcl`, `flow/eco_route.tcl`, `flow/eco_route_window.py`,
+`scripts/eco_window_test/`, `eco/release_1_1.patch`, `eco/design.json` and
+`signoff/dstc_release11.toml`) stays in the tree but is not built: since
+`rtl/` now carries the patch, those scripts run at commit 992ff8c, where
+`make release11` and `make eco-window-test` build them.
 
 ## Release 1.1
 
-Release 1.1 is commit 992ff8c: the design, flow and ECO that run
-signoff-r11-2 signed off (the commits after it change only documents and run
-records). It is release 1.0 with the `COUNTER_CLEAR` register at 0x03C
-(`doc/interface.rst`): a write clears, in one core cycle, each counter whose
-bit is one, and an event in the cycle of the clear is counted after it. It is
-made as a functional ECO on release 1.0's routed database, the swap path's
-output, as a late change would be made before tape-out:
-
-- Release 1.0's `rtl/` and `tb/` are locked as they are, and the scripts that
-  build release 1.0's database are unchanged, so `make` still rebuilds
-  release 1.0 to the digit. The change to RTL, model, cases and testbench is
-  `eco/release_1_1.patch`, which make applies to a copy in `build/eco/src`.
-- `flow/release11_edit.tcl` makes the new gates by query in the register
-  file and places them in sites of fill near the logic they serve, with
-  release 1.0's cells locked. `flow/release11_route.tcl` routes the changed
-  nets in a window of the die (`flow/eco_route.tcl`), and the flow's final
-  report, extraction and GDS follow.
-- No flop is added, so the scan chains are release 1.0's; the new logic lies
-  between chain flops. The shift simulation runs on release 1.1's database.
-- The sign-off configuration `signoff/dstc_release11.toml` includes the same
-  locked limits and keeps ports, pins, pin order, outline, placement and clock
-  tree of release 1.0's database (`[frozen]`), with the ECO's own goals derived
-  in `doc/plan.rst`, *Release 1.1 ECO*. Its `files.synth` is the patched RTL
-  synthesised by release 1.0's script, so `equiv` compares the ECO's netlist
-  with it and `rtl` compares it with the patched RTL.
-
-![release 1.1, new cells highlighted, run ECO-8](runs/release11_routed.png)
-
-Release 1.1's database is run ECO-8 (`make release11`, route stage at
-2f12284, on release 1.0 rebuilt from an empty build folder): 529 cells
-added, none of release 1.0's moved, 1,606 nets routed in two rounds, 1,577
-of them with routing that differs from release 1.0's DEF and none outside
-the routed list. The flow's final report reads +9.2 ps setup at SS and +5.9
-ps hold at FF (release 1.0: +18.3 and +5.9). `make signoff
-SIGNOFF_RECORD=1 JOBS=14` at 992ff8c (run `signoff-r11-2`, on that build)
-ended, in the command's words:
-
-    SIGNOFF PASS dstc: 29 passed; not applicable: frozen, antenna, levels, faults, record
-    SIGNOFF PASS dstc-release11: 30 passed; not applicable: antenna, levels, faults, record
-    make signoff: 16 passed, 0 open, 0 failed
-
-`signoff run signoff/dstc_release11.toml --release` at 473adc5, on the same
-build (run `release-1.1`), ends:
-
-    SIGNOFF PASS dstc-release11: 31 passed; not applicable: antenna, levels, faults
-
-Every own check passed on both databases. The `frozen` check counts 529
-cells added and 1,571 nets rerouted against the ECO's goals of 550 and
-1,800. Up to ECO-7 the window route left spacing misses against held nets
-(21 markers in sign-off's routing check, 2 in drc, run `signoff-r11`): the
-held nets' patches, the router's RECT entries, were left out of the window.
-ECO-8 holds them, and `make eco-window-test` (in CI) shows the miss on a
-small design and its fix. Figures are in `runs/release11.rst`;
-`runs/signoff.csv` holds both configurations' figures from signoff-r11-2.
+Release 1.1 is commit 992ff8c: release 1.0 with `COUNTER_CLEAR`, made as a
+functional ECO on release 1.0's routed database (run ECO-8, signed off by run
+`signoff-r11-2` and by the release run `release-1.1`, `runs/release11.rst`).
 
 ## Release 1.0
 
@@ -128,13 +109,13 @@ are its own unless the row says otherwise.
 The bench figures are measured at the ports as `doc/verification.rst` defines
 them. `CHIEN_PAR` is 3 (see `runs/chien_par.rst`).
 
-## RTL freeze and outline
+## RTL and outline
 
-The RTL is frozen at commit 1113b93 (`doc/plan.rst`, *RTL freeze*); since
-then only synthesis settings changed, so that register names and state codes
-stay those of the RTL. At 56% starting utilization the netlist gives a die of
-207.36 x 138.24 um (1.5000:1, 28,665.4 um2, under the locked goal of 28,666)
-around a core of 199.26 x 133.92 um, derived in `doc/plan.rst`, *Floorplan*.
+Release 1.0's RTL was frozen at commit 1113b93; release 1.2's RTL is that of
+commit 52afa81 (`doc/plan.rst`, *RTL freeze*). At 56% starting utilization
+the netlist gives the same die as before, 207.36 x 138.24 um (1.5000:1,
+28,665.4 um2, under the locked goal of 28,666), around a core of 200.448 x
+133.92 um, derived in `doc/plan.rst`, *Floorplan*.
 
 ## Tools
 
@@ -150,41 +131,31 @@ CI runs `.ci/run`, which calls:
 
 That runs two lanes side by side. The source lane runs the model's self-test,
 regenerates and compares the test cases, the unit benches, the four-state reset
-simulation, `signoff run --only lock,design,bench,coverage,mutants`, and the
-top-level decoder-rate run at `CHIEN_PAR` 2 and 6 (`make chien-par`), and
-release 1.1's patched copy of the sources: its model self-test and cases, and
-`signoff run signoff/dstc_release11.toml --only lock,design,bench`, and the
-test of the ECO's window route on the flow's own small design (`make
-eco-window-test`: gcd with 19 buffers added, routed in a window, and no
-finding of the router's rule check between a routed and a held net), and
-`make codeword-drop`, open as listed (see *Open items*). The flow
-lane builds the flow through global placement and then runs its checks
+simulation, `signoff run --only lock,design,bench,coverage,mutants`, the
+top-level decoder-rate run at `CHIEN_PAR` 2 and at 6 as two steps
+(`chien-par-2`, `chien-par-6`), and `make codeword-drop` (frames across
+dropped codewords at the decoder rate, on a longer case than the bench's). The
+flow lane builds the flow through global placement and then runs its checks
 (`make ci-place`) beside `signoff run --early` on the placed database. A step
-that fails and is listed under its own name in `signoff/pending` is reported as
-open and does not fail CI; every other failure does. CI took 17.8 minutes
-on a clean clone of 857bea6 (run `ci-6`, `runs/ci.rst`; 17.0 in ci-5),
-against a target of 20; 28.4 to 32.4 in runs ci-2 to ci-4, when the machine
-ran slower.
+that exits 1 and is listed under its own name in `signoff/pending` is reported
+as open and does not fail CI; every other failure does, a step that could not
+run (exit 2) included. CI_FIGURES
 
-`make signoff` rebuilds the level to GDS, runs release 1.0's ECO stage on the routed
+`make signoff` rebuilds the level to GDS, runs the ECO stage on the routed
 database (`make flow-eco`: the last timing misses repaired on the extracted
-parasitics, by cell swaps without new wires where hold needs no repair, else
-with new cells and an incremental route), and runs the whole sign-off on the
-ECO's output: the `signoff` command in both modes at every corner, beside the
-project's own checks. It then builds release 1.1 on that database (`make
-release11`: the patched RTL synthesised, the edit, the window route, the final
-report and GDS) and signs it off the same way with `signoff/dstc_release11.toml`,
-whose own checks run on release 1.1's database
-(scan shift simulation on the final database, four-state reset simulation,
-cell-list audit and SLVT share of every netlist and database, floorplan and scan
-targets, clock insertion delay and skew, hand-off views, layout picture). It
-takes about four hours on this machine and runs outside CI;
-`DSTC_SIGNOFF_VARIANT=base` signs off the flow's final stage without the ECO.
-`make views` writes the hand-off views (GDS, LEF, Liberty and SPEF per corner,
-netlist, SDC) of release 1.0 under `build/views` and of release 1.1 under
-`build/views/release11`; the LEF and the two Liberty models of each are also
-committed under `views/` and `views/release11/`, and every whole sign-off run
-checks that they equal the ones just built. `doc/integration.rst` is what chip integration needs.
+parasitics, by threshold-voltage swaps without new wires where hold needs no
+repair, else with new cells and an incremental route), and runs the whole
+sign-off on the ECO's output: the `signoff` command in both modes at every
+corner, beside the project's own checks (scan shift simulation on the final
+database, four-state reset simulation, cell-list audit and SLVT share of
+every netlist and database, floorplan and scan targets, clock insertion delay
+and skew, hand-off views, layout picture). It takes SIGNOFF_TIME on this
+machine and runs outside CI; `DSTC_SIGNOFF_VARIANT=base` signs off the flow's
+final stage without the ECO. `make views` writes the hand-off views (GDS, LEF,
+Liberty and SPEF per corner, netlist, SDC) under `build/views`; the LEF and the
+two Liberty models are also committed under `views/`, and every whole sign-off
+run checks that they equal the ones just built. `doc/integration.rst` is what
+chip integration needs.
 
 ## Layout of the repository
 
@@ -199,30 +170,28 @@ checks that they equal the ones just built. `doc/integration.rst` is what chip i
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `scripts/` | CI steps and the project's own checks |
 | `doc/` | plan, interface, unit formats, design review, verification plan, integration notes |
-| `eco/` | release 1.1's change to RTL, model, cases and testbench as a patch, and its design description |
-| `views/` | committed hand-off views: LEF abstract, Liberty at SS and FF (generated by `make views`), release 1.1's under `views/release11/` |
+| `eco/` | release 1.1's change as a patch and its design description, as built at 992ff8c |
+| `views/` | committed hand-off views: LEF abstract, Liberty at SS and FF (generated by `make views`) |
 | `runs/` | run table, run records, layout pictures |
 
 ## Closed
 
-- Release 1.1 (issue 13): the ECO's routing and drc, open after ECO-7, pass
-  since ECO-8, which holds the held nets' patches in the routing window;
-  `make signoff` signs off both releases (signoff-r11-2), and the rows
-  `dstc-release11:routing` and `dstc-release11:drc` left `signoff/pending`.
-
-- The classes that sign-off found open in run release-1 (rtl, routing,
-  slack, clocks, electrical) and the ECO stage: `make signoff` passes on a
-  clean clone (closure-3), with the record of each fix in `runs/`. The
-  `core_clk` spread aimed at (60 ps) is not reached; see *Open items*.
-- The ECO's swap path of closure-2-eco removed the wires of the swapped
-  buffer's two nets; fixed at f2d6548 (`flow/eco.tcl` only chooses the
-  swaps, `flow/eco_swap.tcl` applies them by odb and fails if a swapped
-  cell's net has no wire). closure-3 passes with it (`runs/closure2_eco.rst`,
-  `runs/closure3.rst`).
-- Release 1.0: the release run passes (`runs/release_1_0.rst`); the views
-  are built by `make views` and the committed ones pass `rebuilt`; the audit
-  table (`runs/cell_audit.rst`) and the integration notes
-  (`doc/integration.rst`) are from closure-3.
+- Release 1.2's repairs (table under *Release 1.2*): each bench run failed on
+  the RTL before the repair and passes after it; the codeword-drop miss left
+  `signoff/pending`, and `make codeword-drop` passes.
+- The reset checks of the bench act from the first edge after a reset falls,
+  and a transfer at an edge in reset is an error (`tb/README.rst`).
+- CI runs `CHIEN_PAR` 2 and 6 as separate steps, so the listed miss at 2 hides
+  nothing at 6, and a step that could not run fails even when its miss is
+  listed; both were seen to fail on scratch copies (`doc/verification.rst`).
+- The interface specification states the framer's hunt, `STATUS[2]` after a
+  core reset, failed codewords, the register field and access rules, idle
+  frames, uncorrectable HLend, the FIFO's fit rule, `pkt_bytes` and
+  `pkt_error` on other words, `PLOAM_RELEASE`, `KEY_CONTEXT`, cut BWmaps,
+  the hunt after `CONTROL[0]` is set and the torn `SFC` read.
+- Release 1.1 (ECO-8, signoff-r11-2, release-1.1) and release 1.0
+  (closure-3, release-1.0) were signed off at their commits; their records are
+  in `runs/`.
 
 ## Open items
 
@@ -230,66 +199,42 @@ Each item gives its figure and cause; `signoff/pending` lists those that a
 check reports.
 
 - At `CHIEN_PAR` = 2 the top-level decoder-rate run gives a codeword interval
-  of 127 cycles and a correction latency of 104 (`make chien-par`), against
+  of 127 cycles and a correction latency of 104 (`make chien-par-2`), against
   124 and 64, although the requirement accepts 2 with the same throughput.
   The decoder keeps pace at 2. The output FIFO holds each frame's last word
   until its codeword's status, which at 2 comes 43 cycles after the next
   codeword has entered, so the next codeword's first frame waits. The design
-  uses 3 (`runs/chien_par.rst`); the row `chien-par` in `signoff/pending`
+  uses 3 (`runs/chien_par.rst`); the row `chien-par-2` in `signoff/pending`
   keeps CI's run at 2 open.
-- CI took 17.0 and 17.8 minutes in runs ci-5 and ci-6, under the target of 20, but 28.4 to
-  32.4 in runs ci-2 to ci-4 on the same flow inputs, when the machine ran
-  slower: the flow lane (synthesis, floorplan and global placement) is the
-  whole of it (`runs/ci.rst`), so the target depends on the machine.
-- The `core_clk` spread over all registers is 88.3 ps at SS, against the
-  60 ps aimed at in the closure work; no limit binds it, and the port
-  registers are 15.0 ps from their mean against the 47.05 ps bar. The spread
-  comes from the clock gates that no balancing move brought nearer
-  (`runs/closure_cts.rst`).
-- Hold keeps 5.9 ps of room at FF in sign-off (shift and function mode), from
-  the flow's 15 ps margin before routing. A top that reads the block's views
-  should allow for it.
-- Release 1.1's changed nets are routed in a window of the die, since the
-  routed ECO on the whole database did not end in closure-2 (DRT-1231 on
-  pins far from any new cell, whole-die passes). The cause of DRT-1231 is
-  read from the router's rule and the pins' geometry; the failing worker
-  itself was not rebuilt (`runs/release11.rst`). In the window, the router's
-  rule check still finds 58 findings on routed nets, 56 of them within one
-  net and two between two routed nets, of the kinds it finds 287 times on
-  release 1.0's own wiring around the change; sign-off's routing and drc
-  checks pass on them.
-- Sign-off's drc check samples a fifth of the die's windows. Over its
-  default draw and four more (`--seed` 2 to 5, all passing), 95 of release
-  1.1's 529 new cells never lay inside a checked window
-  (`runs/release11.rst`).
-- Release 1.1's setup room at SS is smaller than release 1.0's (+9.2 ps
-  against +18.3 in sign-off, run signoff-r11-2; +14.1 on ECO-7): the
-  changed nets are routed whole again, not given a branch, so the address
-  flops' QN nets, which start the read multiplexer's paths, come out with
-  other wires. The worst path runs from `u_apb_bridge.reg_address[3]` to
-  `u_regfile/reg_read_data[27]`.
-- Codeword drop (row `codeword-drop` in `signoff/pending`, run
-  codeword-drop-1, `runs/codeword_drop.rst`): when a codeword in the middle
-  of an FS frame finds no decoder buffer slot, the XGEM frame across it
-  arrives at full length with wrong data from the gap on and without
-  `pkt_error`, against *Sakhalin-DSTC interface*, *Packet output*; the rest
-  of that FS frame is lost, counted only by `XGEM_HEC_ERRORS`, `BIP_ERRORS`
-  and `CW_DROPPED`. The dropped codeword leaves no trace in the decoder's
-  stream, so the delineator counts the frame across the gap; only a lost
-  last codeword ends the frame with `pkt_error`. Drops come from the Chien
-  stage waiting on AES: with encrypted payload back to back at the decoder
-  rate, above line rate, the four buffer slots fill after about 11
-  codewords. No drop was seen at line rate, and the project's own runs
-  have none. It holds for release 1.0 and for release 1.1's patched RTL
-  (run codeword-drop-r11). `make codeword-drop` reproduces
-  it in about 25 s, and CI runs it as an open step.
-- The flow's own IR figure (6.76%) differs from sign-off's (1.30%): another
-  corner, power, sources and layer resistance (`runs/closure1.rst`).
+- CI's time depends on the machine: 17.0 and 17.8 minutes in runs ci-5 and
+  ci-6, but 28.4 to 32.4 in runs ci-2 to ci-4 on the same flow inputs, when
+  the machine ran slower; the flow lane is the whole of it (`runs/ci.rst`).
+- CORE_CLK_SPREAD
+- HOLD_ROOM
+- Codewords are still dropped at the decoder rate with encrypted payload back
+  to back, above line rate, as the plan's slot sizing now states; such a
+  drop ends its FS frame. In the twelve sign-off runs every drop falls on a
+  payload's only codeword, so frames are cut after 0 words there; cuts
+  partway through a frame are seen only in `make codeword-drop`'s longer case.
+- The split_sync run's rx reset loses exactly one PHY frame (508 PMA words)
+  only with its pulse of 501 `rx_clk` cycles at its place, found by a search
+  on release 1.1's RTL; a change of the rx FIFO or of the bench's timing
+  before the stream can move it, and the run then shows it only through
+  `PSBD_HEC_ERRORS`. On release 1.1's RTL the counter jump earlier in the run
+  already holds the framer wrong, so the rx-reset part fails there only in
+  scratch copies without the earlier parts (`doc/verification.rst`).
+- In the errors run only one of the nine failed codewords with a register
+  length above 16 corrupts a header on release 1.1's RTL.
+- The model fails a codeword whose locator degree is below its register
+  length, while the RTL compares the roots found with the degree; they differ
+  only if every root of such a locator falls on the code's positions, which
+  was estimated at about one in 10^12 and not tested.
+- The interface does not say whether a frame whose PSync was missed in sync
+  has its SFC compared; the RTL compares every correctable SFC taken in sync.
+- MUTANTS_ITEM
+- The flow's own IR figure differs from sign-off's: another corner, power,
+  sources and layer resistance (`runs/closure1.rst`).
 - The planned size is corrected from about 50,000 to about 70,000 instances
-  (`doc/plan.rst`, *Planned size*); the routed block has 75,226.
-- Mutants: the draw of sign-off's check passes its bars; survivors 92, 96 and
-  107 are proved equivalent in `runs/mutants.rst`, and the others change only
-  idle SRAM pins, test-mode behaviour or a reject that the ports cannot reach
-  during the table clear.
+  (`doc/plan.rst`, *Planned size*); SIZE_ITEM
 - Figures that rest on the SRAM models are estimates: the macros have only a
   typical timing view, and their power is what the limits state.
