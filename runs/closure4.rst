@@ -78,7 +78,49 @@ the build.
 Sign-off
 --------
 
-SIGNOFF_FIGURES
+``make signoff SIGNOFF_RECORD=1 JOBS=14`` at 9b254eb (run signoff-r12) reused
+the flow and ECO above by content hash and ended::
+
+   SIGNOFF PASS dstc: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   make signoff: 9 passed, 0 open, 0 failed
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - closure-3 (release 1.0)
+     - signoff-r12 (release 1.2)
+   * - setup SS / TT / FF (ps)
+     - +18.3 / +157.1 / +229.7
+     - +12.3 / +169.0 / +244.1
+   * - hold SS / TT / FF (ps)
+     - +24.4 / +14.3 / +5.9
+     - +23.5 / +19.9 / +4.3
+   * - port registers from the mean (ps)
+     - 15.0
+     - 18.4
+   * - core_clk spread, all registers (ps)
+     - 88.3
+     - 100.3
+   * - cells after synthesis / placed and routed
+     - 70,384 / 75,226
+     - 71,168 / 75,198
+   * - IR drop, worst rail
+     - 1.30%
+     - 1.37%
+   * - power, workload run, TT (mW)
+     - 67.26
+     - 67.59
+   * - coverage, lines / branches
+     - 99.77% / 99.52%
+     - 99.67% / 99.18%
+   * - mutants, all / control
+     - 27 of 30 / 17 of 20
+     - 26 of 30 / 18 of 20
+
+The sign-off command took about 22 minutes of the run, the drc and rtl
+checks the longest. Hold at FF keeps 4.3 ps, 1.6 ps less than release 1.0.
 
 Not checked
 -----------

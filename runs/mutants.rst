@@ -216,5 +216,14 @@ The survivors are:
    * - 24 and 25, the output FIFO's chip enable stuck at 1 and the attribute
        RAM's test mode stuck at 0
      - as before: idle reads and test-mode behaviour of the macros
-   * - 92 and 96 (control)
-     - the two that ``tb/mutants/prove.py`` shows equivalent (above)
+   * - 96 (control)
+     - ``tb/mutants/prove.py 96`` proves it equivalent again on the repaired
+       RTL ("prove 96: equivalent"); so is 107, which this draw did not take
+   * - 92 (control)
+     - no longer proved. The delineator's queue entry gained the gap flag, so
+       the start-of-frame flag moved from bit 97 to bit 98 and the script's
+       qualification was moved with it. The proof then ends "prove 92:
+       outputs differ in frame 8" (the bounded check before the induction),
+       and ``bad92`` still fails in frame 2 as it should. Whether the
+       difference needs a decoder stream that the cut-out decoder can
+       produce was not analysed, so 92 stands as an unexplained survivor.

@@ -8,7 +8,7 @@ SRAM macros, as one flat level `dstc`.
 
 ![routed layout, run closure-4](runs/closure4_routed.png)
 
-**Status: release 1.2 SIGNOFF_STATUS** Release 1.2 is a new layout of the
+**Status: release 1.2 signed off** (run `signoff-r12`, below). Release 1.2 is a new layout of the
 repaired RTL: release 1.1's `COUNTER_CLEAR` register now stands in `rtl/`,
 beside the repairs listed below, and the design went through the flow and its
 ECO stage again (run closure-4). `make signoff` builds it and signs it off with
@@ -18,8 +18,9 @@ ECO stage again (run closure-4). `make signoff` builds it and signs it off with
 
 ## Release 1.2
 
-Release 1.2 is commit RELEASE12_COMMIT: the design, flow and ECO that run
-signoff-r12 signed off. Its RTL (commit 52afa81) mends these faults of the
+Release 1.2 is commit 9b254eb: the design, flow and ECO that run
+signoff-r12 signed off (the commits after it change only documents, run
+records and a proof script). Its RTL (commit 52afa81) mends these faults of the
 RTL of releases 1.0 and 1.1, each with a bench run that failed before the
 repair and passes after it (`doc/verification.rst`):
 
@@ -40,10 +41,16 @@ The flow is release 1.0's, with the approved list also set in the floorplan
 hook. The base flow ends 8.6 ps short of setup at SS, and the ECO stage swaps
 three buffers of the AES S-box trees to SLVT, with no wire changed (run
 closure-4, `runs/closure4.rst`). `make signoff SIGNOFF_RECORD=1 JOBS=14` at
-SIGNOFF_COMMIT (run `signoff-r12`, on that build) ended, in the command's
+9b254eb (run `signoff-r12`, on that build) ended, in the command's
 words:
 
-SIGNOFF_LINES
+    SIGNOFF PASS dstc: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    make signoff: 9 passed, 0 open, 0 failed
+
+Every own check passed: scan shift simulation, four-state reset simulation,
+cell audit, floorplan and scan targets, clock report, views and picture. `make
+signoff` took about 22 minutes on the flow and ECO already built.
+`runs/signoff.csv` holds its figures.
 
 Release 1.1's ECO (`flow/release11.mk`, `flow/release11_edit.tcl`,
 `flow/release11_route.tcl`, `flow/eco_route.tcl`, `flow/eco_route_window.py`,
@@ -74,37 +81,38 @@ signoff`. Open, none of it a check of the sign-off command: the items under
 
 ## Targets against results
 
-Figures are from run `closure-3`: `make signoff SIGNOFF_RECORD=1` on a clean
-clone, flow and ECO at commit f2d6548, sign-off figures recorded at 1b437d1
-(`runs/closure3.rst`). The sign-off command judges the limits; the figures
-are its own unless the row says otherwise.
+Figures are from run `signoff-r12`: `make signoff SIGNOFF_RECORD=1 JOBS=14` on
+the build of run closure-4 (flow at 52afa81 from an empty build folder, ECO
+stage at 9b254eb), sign-off at 9b254eb (`runs/closure4.rst`). The sign-off
+command judges the limits; the figures are its own unless the row says
+otherwise.
 
 | target | limit | result | run |
 |---|---|---|---|
-| parasitics | every loaded net extracted | passes at SS, TT and FF | closure-3 |
-| core clock setup, routed, extracted | slack >= 0 at SS, TT, FF | +18.3 ps SS, +157.1 ps TT, +229.7 ps FF (function mode) | closure-3 |
-| hold, both modes | slack >= 0 at SS, TT, FF | +24.4 ps SS, +14.3 ps TT, +5.9 ps FF | closure-3 |
-| port registers from the mean clock arrival (core_clk) | 5% of the period, 47.05 ps | 15.0 ps SS | closure-3 |
-| clock slew | 60 ps | 38.0 ps | closure-3 |
-| core_clk spread over all registers | none (60 ps aimed at) | 88.3 ps SS | closure-3 |
-| data slew and capacitance | Liberty's limits (320 ps) | 236.8 ps worst at SS; electrical passes | closure-3 |
-| routing and DRC | no router violation or open; DRC beyond a stock block's classes | 0 violations, 0 of 75,351 nets open, 0 shorts; DRC 0 outside the stock classes | closure-3 |
-| LVS | clean | passes (7 of 7 items) | closure-3 |
-| static IR drop | 2% per rail | 1.30% VDD (9.13 mV), 1.25% VSS | closure-3 |
-| power, workload run, TT | reported | 67.26 mW, of which the SRAMs 48.30 | closure-3 |
-| SLVT share | at most 32% | 27.4% after synthesis, 18.9% final (`runs/cell_audit.rst`) | closure-3 |
-| cells outside the approved list | none in any netlist | none in 27 netlists and databases (`runs/cell_audit.rst`) | closure-3 |
-| size | planned about 50,000; ceiling 100,000 | 70,384 after synthesis, 75,226 placed and routed; 64,134 by sign-off's size count (buffers and ties aside) | closure-3 |
-| outline | 1.5:1, 56% starting utilization; die at most 28,666 um2 | die 207.36 x 138.24 um (28,665.4 um2), 56.0% at the floorplan | closure-3 |
-| scan | eight chains, shift through every chain | 10,223 flops in 8 chains; shift simulation passes on the final database (own check) | closure-3 |
-| RTL matches the final netlist | rtl check, equiv, gatesim | all three pass | closure-3 |
-| lost XGEM frames, sustained run | 0 | 0 | closure-3 |
-| sustained run length | at least 40,000 core cycles | 42,848 | closure-3 |
-| codeword interval, decoder rate | at most 124 cycles | 124 | closure-3 |
-| correction latency | at most 64 cycles | 56 | closure-3 |
-| keystream interval | at most 15 cycles | 11 | closure-3 |
-| coverage | 90% of lines and branches | 99.77% lines (1,769 of 1,773), 99.52% branches (835 of 839) | closure-3 |
-| mutants caught | 85% of 30, 70% of 20 in control | 90% of 30 (27 caught, 2 proved equivalent, 1 set aside), 85% of 20 | closure-3 |
+| parasitics | every loaded net extracted | passes at SS, TT and FF | signoff-r12 |
+| core clock setup, routed, extracted | slack >= 0 at SS, TT, FF | +12.3 ps SS, +169.0 ps TT, +244.1 ps FF (function mode) | signoff-r12 |
+| hold, both modes | slack >= 0 at SS, TT, FF | +23.5 ps SS, +19.9 ps TT, +4.3 ps FF | signoff-r12 |
+| port registers from the mean clock arrival (core_clk) | 5% of the period, 47.05 ps | 18.4 ps SS | signoff-r12 |
+| clock slew | 60 ps | 36.3 ps | signoff-r12 |
+| core_clk spread over all registers | none (60 ps aimed at) | 100.3 ps SS (clock report, own check) | signoff-r12 |
+| data slew and capacitance | Liberty's limits (320 ps) | electrical passes (13 of 13 items) | signoff-r12 |
+| routing and DRC | no router violation or open; DRC beyond a stock block's classes | 0 router violations, routing passes (6 of 6 items); DRC 0 outside the stock classes | signoff-r12 |
+| LVS | clean | passes (7 of 7 items) | signoff-r12 |
+| static IR drop | 2% per rail | 1.37% (9.59 mV) worst rail | signoff-r12 |
+| power, workload run, TT | reported | 67.59 mW, of which the SRAMs 48.30 | signoff-r12 |
+| SLVT share | at most 32% | 26.5% after synthesis, 18.5% final (cell audit, own check) | signoff-r12 |
+| cells outside the approved list | none in any netlist | none in 27 netlists and databases (cell audit, own check) | signoff-r12 |
+| size | planned about 50,000; ceiling 100,000 | 71,168 after synthesis, 75,198 placed and routed; 64,764 by sign-off's size count (buffers and ties aside) | signoff-r12 |
+| outline | 1.5:1, 56% starting utilization; die at most 28,666 um2 | die 207.36 x 138.24 um (28,665.4 um2), 56.0% at the floorplan | signoff-r12 |
+| scan | eight chains, shift through every chain | 10,231 scan flops, 10,227 in 8 chains; shift simulation passes on the final database (own check) | signoff-r12 |
+| RTL matches the final netlist | rtl check, equiv, gatesim | all three pass | signoff-r12 |
+| lost XGEM frames, sustained run | 0 | 0 | signoff-r12 |
+| sustained run length | at least 40,000 core cycles | 42,848 | signoff-r12 |
+| codeword interval, decoder rate | at most 124 cycles | 124 | signoff-r12 |
+| correction latency | at most 64 cycles | 56 | signoff-r12 |
+| keystream interval | at most 15 cycles | 11 | signoff-r12 |
+| coverage | 90% of lines and branches | 99.67% lines, 99.18% branches | signoff-r12 |
+| mutants caught | 85% of 30, 70% of 20 in control | 87% of 30 (26 caught), 90% of 20 (18 caught) | signoff-r12 |
 
 The bench figures are measured at the ports as `doc/verification.rst` defines
 them. `CHIEN_PAR` is 3 (see `runs/chien_par.rst`).
@@ -149,7 +157,7 @@ sign-off on the ECO's output: the `signoff` command in both modes at every
 corner, beside the project's own checks (scan shift simulation on the final
 database, four-state reset simulation, cell-list audit and SLVT share of
 every netlist and database, floorplan and scan targets, clock insertion delay
-and skew, hand-off views, layout picture). It takes SIGNOFF_TIME on this
+and skew, hand-off views, layout picture). It takes about 22 minutes on a built flow, and about two hours from an empty build folder (flow 1.5 hours, run closure-4) on this
 machine and runs outside CI; `DSTC_SIGNOFF_VARIANT=base` signs off the flow's
 final stage without the ECO. `make views` writes the hand-off views (GDS, LEF,
 Liberty and SPEF per corner, netlist, SDC) under `build/views`; the LEF and the
@@ -209,8 +217,14 @@ check reports.
 - CI's time depends on the machine: 17.0 and 17.8 minutes in runs ci-5 and
   ci-6, but 28.4 to 32.4 in runs ci-2 to ci-4 on the same flow inputs, when
   the machine ran slower; the flow lane is the whole of it (`runs/ci.rst`).
-- CORE_CLK_SPREAD
-- HOLD_ROOM
+- The `core_clk` spread over all registers is 100.3 ps at SS (88.3 in
+  closure-3), against the 60 ps aimed at in the closure work; no limit binds
+  it, and the port registers are 18.4 ps from their mean against the 47.05 ps
+  bar. The spread comes from the clock gates that no balancing move brought
+  nearer (`runs/closure_cts.rst`).
+- Hold keeps 4.3 ps of room at FF in sign-off (both modes), from the
+  flow's 15 ps margin before routing. A top that reads the block's views
+  should allow for it.
 - Codewords are still dropped at the decoder rate with encrypted payload back
   to back, above line rate, as the plan's slot sizing now states; such a
   drop ends its FS frame. In the twelve sign-off runs every drop falls on a
@@ -231,10 +245,17 @@ check reports.
   was estimated at about one in 10^12 and not tested.
 - The interface does not say whether a frame whose PSync was missed in sync
   has its SFC compared; the RTL compares every correctable SFC taken in sync.
-- MUTANTS_ITEM
+- Mutants: the draw passes its bars (26 of 30, 18 of 20). Survivors 5, 24
+  and 25 are the reject during the table clear and idle or test-mode macro
+  pins, as before. Survivor 11, new in this draw, needs an APB master that
+  changes `apb_write` within an access. Of the control survivors, 96 and
+  107 are proved equivalent again on the repaired RTL by
+  `tb/mutants/prove.py`; the proof of 92 now finds outputs that differ within
+  8 cycles, from inputs of the cut decoder that were not checked against
+  what the decoder can produce (`runs/mutants.rst`).
 - The flow's own IR figure differs from sign-off's: another corner, power,
   sources and layer resistance (`runs/closure1.rst`).
 - The planned size is corrected from about 50,000 to about 70,000 instances
-  (`doc/plan.rst`, *Planned size*); SIZE_ITEM
+  (`doc/plan.rst`, *Planned size*); the routed block has 75,198.
 - Figures that rest on the SRAM models are estimates: the macros have only a
   typical timing view, and their power is what the limits state.
