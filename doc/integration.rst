@@ -8,52 +8,50 @@ supplies, times it by its Liberty models and tests it through eight scan
 chains. What the ports do is specified in *Sakhalin-DSTC interface*. This page
 gives what the SoC top needs besides.
 
-Every figure here comes from run ``closure-3`` (``make signoff`` on a clean
-clone, flow and ECO at f2d6548), which ended SIGNOFF PASS; its views equal
-the ones committed under ``views/`` (the sign-off command's ``rebuilt``
-check). Release 1.0 is named in the README with its commit.
+Figures here come from run closure-4, the flow on the RTL of commit 52afa81
+and its ECO stage (three threshold-voltage swaps, no wire changed), and from
+its sign-off, run signoff-r12 (``make signoff``), which ended SIGNOFF PASS
+with +12.3 ps of setup at SS and +4.3 ps of hold at FF inside the block.
+Each figure names its run. Release 1.2 is named in the README with its
+commit.
 
-Release 1.1
+Release 1.2
 -----------
 
-Release 1.1 is release 1.0 with one new register, ``COUNTER_CLEAR`` at
-0x03C (*Sakhalin-DSTC interface*, *Registers*), made by an ECO on release
-1.0's database. Ports, pins, outline, placement of every release 1.0 cell,
-the clock tree and the scan chains are those of release 1.0. The ECO adds
-529 cells in the register file and routes 1,606 nets again inside a window
-of the die (run ECO-8, signed off by run ``signoff-r11-2``, *Sakhalin-DSTC
-design plan*, *Release 1.1 ECO*). Its views are committed under ``views/release11/`` and are built by
-``make views`` into ``build/views/release11/``, beside release 1.0's.
+Release 1.2 is a new layout of the design, which carries release 1.1's
+``COUNTER_CLEAR`` register and repairs of the RTL. The SoC sees these changes
+at the ports (*Sakhalin-DSTC interface*):
 
-The SoC sees these changes:
-
-- A write of a one to bit n of ``COUNTER_CLEAR`` clears the counter at
-  0x040 + 4n. Software no longer needs a core reset, which also clears the
-  Port-ID table, to clear counters.
-- The Liberty models and the netlist of release 1.1 replace those of release
-  1.0. The LEF abstract is the same file, since pins and outline are kept.
-  The models have the same arcs, and their values move by up to 7.6 ps at
-  SS and 4.4 ps at FF (the largest change among 1,091 value lists in each;
-  about 600 lists change in each); which rerouted nets move which arc was
-  not traced.
-- Setup room inside the block at SS is smaller (+9.2 ps in sign-off, run
-  signoff-r11-2, against +18.3 in release 1.0), and hold room at FF is +5.9
-  ps, as before.
-- Release 1.1 is signed off (run signoff-r11-2, README, *Release 1.1*).
+- ``pkt_valid``, ``bwm_valid``, ``apb_ready``, ``apb_slverr`` and ``irq``
+  fall with their reset pin, combinationally through the domain's reset
+  synchroniser, and no longer at the next edge of their clock (see *Resets*).
+- The framer also leaves sync when two correctable received SFCs in a row
+  disagree with its local superframe counter (*PMA input and frame sync*).
+- A codeword dropped for lack of a decoder buffer slot ends its FS frame. A
+  frame in progress ends at the gap with an added word of zeros that carries
+  ``pkt_eof`` and ``pkt_error``, and delineation resumes at the next FS frame
+  (*Packet output*).
+- Against release 1.1, every pin on the west and east edges has moved: the
+  PMA pins lie 10.368 um lower, and the packet and BWmap pins stand at new
+  places along the east edge. The M9 straps lie 0.54 um further west, and
+  the M8 straps are longer (*Outline and pins*, *Power*). The outline, the
+  north pins and the pin layers are kept. The LEF abstract, the Liberty
+  models and the netlist all replace the earlier ones.
 
 Views
 -----
 
 ``make views`` writes the views from the ECO stage's database into
-``build/views/``, and runs the flow and the ECO stage first. Pointed at a build that already
-exists, it runs no flow step::
+``build/views/``, and runs the flow and the ECO stage first. Pointed at a
+build that already exists, it runs no flow step::
 
    make views DSTC_VIEWS_ODB=BUILD/6_final.odb DSTC_VIEWS_SPEF=BUILD/6_final.spef \
               DSTC_VIEWS_GDS=BUILD/6_final.gds
 
 ``DSTC_VIEWS`` moves the output folder, and ``DSTC_VIEWS_SPEF_SLOW`` and
-``DSTC_VIEWS_SPEF_FAST`` take other parasitics for one corner. On closure-2-eco the
-target took about 3 minutes on 2 threads.
+``DSTC_VIEWS_SPEF_FAST`` take other parasitics for one corner. In run
+signoff-r12, with the flow and the ECO stage up to date, the target took
+under 2 minutes on 2 threads.
 
 .. list-table::
    :header-rows: 1
@@ -81,8 +79,8 @@ extraction. It leaves out via resistance, which the sign-off command's own
 extraction adds. The first line of the LEF and of each Liberty model names the
 script that wrote it, and the header of each model says which corner it is
 and that the SRAM arcs in it are estimates. The LEF and the two models
-committed under ``views/`` were written from run closure-2-eco and equal
-those of run closure-3. Every whole sign-off run
+committed under ``views/`` were written from run closure-4, and the ones
+that signoff-r12 built are the same files byte for byte. Every whole sign-off run
 checks that they equal the ones it has just built, with Liberty figures
 allowed to differ by 1% or 0.5 ps.
 
@@ -92,8 +90,9 @@ fails if one is missing. The models are written from ``dstc.sdc`` with its
 ``set_driving_cell`` taken out, because the timer would count the clock
 port's driving cell into every arc. They carry no on-chip-variation derate,
 since the SoC top applies its own. The reset pins have only setup arcs,
-because their hold check is removed. ``test_mode`` and ``scan_en`` have no
-arcs, because function mode holds both at 0.
+because their hold check is removed, and there is no arc from a reset pin
+to an output. ``test_mode`` and ``scan_en`` have no arcs, because function
+mode holds both at 0.
 
 Outline and pins
 ----------------
@@ -101,7 +100,7 @@ Outline and pins
 The outline is 207.36 x 138.24 um with its origin at the lower left corner,
 and the edges below are those of the block placed unrotated (R0). Signal pins
 are 0.024 um wide and 0.084 um deep, at the die edge. Positions are the pin
-centres in um along the edge, from the committed LEF (run closure-2).
+centres in um along the edge, from the committed LEF (run closure-4).
 
 .. list-table::
    :header-rows: 1
@@ -114,20 +113,20 @@ centres in um along the edge, from the committed LEF (run closure-2).
    * - west
      - M4
      - ``rx_rst_n``, ``rx_data[15:0]``, ``rx_clk``
-     - y 109.644 to 111.276; ``rx_clk`` at 110.508
+     - y 99.276 to 100.908; ``rx_clk`` at 100.140
    * - east
      - M4
      - ``pkt_data[63:0]``, ``pkt_port_id[15:0]``, ``pkt_last_fragment``,
        ``pkt_error``, ``pkt_eof``, ``pkt_bytes[2:0]``
-     - y 2.412 to 59.244, interleaved
+     - y 2.412 to 60.876, interleaved
    * - east
      - M4
      - ``pkt_ready``, ``pkt_valid``
-     - y 60.780, 60.876
+     - y 63.372, 64.044
    * - east
      - M4
      - ``bwm_ready``, ``bwm_valid``, ``bwm_sof``, ``bwm_data[63:0]``
-     - y 99.180 to 122.700
+     - y 104.268 to 137.388
    * - north
      - M5
      - ``irq``, APB (``apb_*``), ``presetn``, ``pclk``
@@ -159,7 +158,8 @@ The three clocks are asynchronous to each other. Each enters at its own pin and
 has its own tree inside the block, built from that pin. The insertion delay is
 given as the mean clock arrival at the port registers (the registers on paths
 to and from the ports) and as the range over all registers, from the clock
-report of run closure-2 (``make clock-report``, flow extraction).
+report of run signoff-r12 (``make clock-report`` on closure-4's database,
+flow extraction).
 
 .. list-table::
    :header-rows: 1
@@ -175,20 +175,20 @@ report of run closure-2 (``make clock-report``, flow extraction).
      - core clock, 1.0625 GHz
      - 941 ps
      - 28.23 ps
-     - 337.6 / 198.9
-     - 315.8 to 404.0
+     - 334.5 / 196.4
+     - 309.6 to 409.9
    * - ``rx_clk``
      - PMA recovered clock, 622.08 MHz
      - 1607.5 ps
      - 48.225 ps
-     - 135.9 / 79.0
-     - 133.5 to 137.6
+     - 139.2 / 80.4
+     - 136.3 to 141.0
    * - ``pclk``
      - APB clock, 125 MHz
      - 8 ns
      - 240 ps
-     - 134.9 / 78.6
-     - 134.1 to 135.5
+     - 132.9 / 77.8
+     - 131.5 to 133.9
 
 Hold uncertainty is 8 ps on every clock. In scan shift every clock comes from
 the tester at 10 ns.
@@ -207,6 +207,14 @@ at the pin. Each domain's reset synchroniser asserts with its pin and releases
 on the second edge of its own clock after the pin rises, so the clock must run
 for the release. ``dstc.sdc`` bounds each reset pin to one core period
 (``set_max_delay 941``) and removes its hold check.
+
+The valid, ready and interrupt outputs are their registers gated with the
+domain's reset: ``pkt_valid`` and ``bwm_valid`` with the core reset, and
+``apb_ready``, ``apb_slverr`` and ``irq`` with the APB reset. Each falls
+with its reset pin, combinationally through the reset synchroniser's
+asynchronous clear, so it is low at every edge of its clock while the pin is
+low, the first included, and also before the first edge at power-up. This
+fall is asynchronous to the clock.
 
 The resets need no order. Each one can be asserted alone at any time, and
 *Sakhalin-DSTC interface*, *Resets*, gives what each does alone. At power-up
@@ -275,8 +283,9 @@ In scan shift every port has 3.0 ns, 30% of the 10 ns period.
 
 Sign-off counts each budget from the mean clock arrival at the block's port
 registers, not from the clock pin. For example, ``pkt_ready`` may arrive
-420 ps after ``core_clk`` reaches the port registers, which at SS in closure-2
-is 337.6 + 420 = 758 ps after the edge at the ``core_clk`` pin. ``dstc.sdc``
+420 ps after ``core_clk`` reaches the port registers, which at SS in the clock
+report of signoff-r12 is 334.5 + 420 = 754.5 ps after the edge at the
+``core_clk`` pin. ``dstc.sdc``
 and ``dstc_shift.sdc`` give the budgets as plain numbers from the clock pin,
 because the mean arrival differs by corner. For setup they are therefore
 stricter on outputs and looser on inputs than sign-off by that arrival, and for
@@ -300,30 +309,32 @@ Power
      - ``VSS``
    * - M9
      - vertical
-     - 9 straps, 1.6 um wide, left edges from x 16.696 every 21.6 um
-     - 10 straps, 1.6 um wide, left edges from x 5.896 every 21.6 um
+     - 9 straps, 1.6 um wide, left edges from x 16.156 every 21.6 um
+     - 10 straps, 1.6 um wide, left edges from x 5.356 every 21.6 um
    * - M8
      - horizontal
      - 12 straps, 1.6 um wide, lower edges from y 9.46 every 10.8 um
      - 13 straps, 1.6 um wide, lower edges from y 4.06 every 10.8 um
 
-The M9 straps run from y 2.151 to 136.089 and the M8 straps from x 3.996 to
-203.256. There is one supply, at 0.7 V nominal (0.63 V at SS, 0.77 V at FF).
+The M9 straps run from y 2.151 to 136.089 and the M8 straps from x 3.456 to
+203.904. There is one supply, at 0.7 V nominal (0.63 V at SS, 0.77 V at FF).
 
 The static IR drop limit of 2% per rail covers the block and the SoC grid
 together, since their drops add. Fed at every M9 pin, the block itself used
-1.30% in closure-3 (1.25% on VSS), at the workload run's power (67.26 mW at TT) with the
-SRAMs counted at 4 mW for each 256x256 and 1.5 mW for each other one. That
-leaves the SoC grid about 0.70% down to the block's pins.
+1.37% on ``VDD`` (9.59 mV) and 1.25% on ``VSS`` (8.74 mV) in signoff-r12, at
+the workload run's power of 67.59 mW at TT. The SRAMs take 48.30 mW of it,
+their Liberty power plus the assumed 4 mW for each 256x256 and 1.5 mW for
+each other one. That leaves the SoC grid about 0.63% down to the block's
+pins.
 
 Scan
 ----
 
 There are eight chains, each on one clock, and no chain crosses a domain. Flops
 are scan flops with only an inverted output, so a chain with an odd number of
-flops inverts the data. The lengths are from run closure-3 (the same as closure-2's), whose shift
-simulation passed on all eight chains from the final database (three runs of
-1,731 cycles at 10 ns).
+flops inverts the data. The lengths are those of run closure-4's ECO
+database, on which signoff-r12's shift simulation passed on all eight chains
+(three runs of 1,732 cycles at 10 ns).
 
 .. list-table::
    :header-rows: 1
@@ -335,18 +346,18 @@ simulation passed on all eight chains from the final database (three runs of
      - clock
      - flops
      - output
-   * - 0 to 4
-     - ``scan_in[0]`` to ``[4]``
-     - ``scan_out[0]`` to ``[4]``
+   * - 0 to 2
+     - ``scan_in[0]`` to ``[2]``
+     - ``scan_out[0]`` to ``[2]``
+     - ``core_clk``
+     - 1,668 each
+     - as shifted in
+   * - 3 to 5
+     - ``scan_in[3]`` to ``[5]``
+     - ``scan_out[3]`` to ``[5]``
      - ``core_clk``
      - 1,667 each
      - inverted
-   * - 5
-     - ``scan_in[5]``
-     - ``scan_out[5]``
-     - ``core_clk``
-     - 1,666
-     - as shifted in
    * - 6
      - ``scan_in[6]``
      - ``scan_out[6]``
@@ -360,10 +371,10 @@ simulation passed on all eight chains from the final database (three runs of
      - 86
      - as shifted in
 
-The chains hold 10,223 flops. The 34 flops left out are the 30 with an
+The chains hold 10,227 flops. The 34 flops left out are the 30 with an
 asynchronous reset (the three reset synchronisers and the rx FIFO's
 synchronisers) and the first stages of the four APB synchronisers. Shift runs
-at 100 MHz on all three clocks, and a full load takes 1,667 shift cycles.
+at 100 MHz on all three clocks, and a full load takes 1,668 shift cycles.
 
 Test mode
 ---------
@@ -412,10 +423,15 @@ Open items
 
 These items touch integration:
 
-- Hold keeps 5.9 ps of room at FF inside the block. The sign-off command's
-  notes (*closing*, asap7 at 20,000 cells and more) report hold inside a block
-  4 to 6 ps worse in flat timing at a top than in the block alone, so that
-  room covers it only just.
+- Hold keeps 4.3 ps of room at FF inside the block (signoff-r12), on a path
+  into an SRAM address pin, so the figure is an estimate. The sign-off
+  command's notes (*closing*, asap7 at 20,000 cells and more) report hold
+  inside a block 4 to 6 ps worse in flat timing at a top than in the block
+  alone, so that room may not cover it.
+- The fall of ``pkt_valid``, ``bwm_valid``, ``apb_ready``, ``apb_slverr``
+  and ``irq`` at a reset assertion has no arc in the Liberty models, so the
+  SoC top does not time it. A neighbour that is not reset with the block can
+  see it at any point of its clock cycle.
 - The scan pins stand in pairs along the north edge from x 126 to 197 um, to
   the east of ``core_clk``, ``test_mode`` and ``scan_en``.
 - There is no shift-mode Liberty model. Scan timing at the SoC top rests on
