@@ -80,9 +80,9 @@ extraction adds. The first line of the LEF and of each Liberty model names the
 script that wrote it, and the header of each model says which corner it is
 and that the SRAM arcs in it are estimates. The LEF and the two models
 committed under ``views/`` were written from run closure-4, and the ones
-that signoff-r12 built are the same files byte for byte. Every whole sign-off run
-checks that they equal the ones it has just built, with Liberty figures
-allowed to differ by 1% or 0.5 ps.
+that signoff-r12 built are the same files byte for byte. Every whole
+sign-off run checks that they equal the ones it has just built, with Liberty
+figures allowed to differ by 1% or 0.5 ps.
 
 The models have setup and hold arcs from every input with a budget, and a
 clock-to-output arc to every output, against its own clock. ``make views``
@@ -157,9 +157,9 @@ Clocks
 The three clocks are asynchronous to each other. Each enters at its own pin and
 has its own tree inside the block, built from that pin. The insertion delay is
 given as the mean clock arrival at the port registers (the registers on paths
-to and from the ports) and as the range over all registers, from the clock
-report of run signoff-r12 (``make clock-report`` on closure-4's database,
-flow extraction).
+to and from the ports) and as the range and mean over all registers, from
+the clock report of run signoff-r12 (``make clock-report`` on closure-4's
+database, flow extraction).
 
 .. list-table::
    :header-rows: 1
@@ -176,19 +176,19 @@ flow extraction).
      - 941 ps
      - 28.23 ps
      - 334.5 / 196.4
-     - 309.6 to 409.9
+     - 309.6 to 409.9, mean 339.2
    * - ``rx_clk``
      - PMA recovered clock, 622.08 MHz
      - 1607.5 ps
      - 48.225 ps
      - 139.2 / 80.4
-     - 136.3 to 141.0
+     - 136.3 to 141.0, mean 138.9
    * - ``pclk``
      - APB clock, 125 MHz
      - 8 ns
      - 240 ps
      - 132.9 / 77.8
-     - 131.5 to 133.9
+     - 131.5 to 133.9, mean 132.9
 
 Hold uncertainty is 8 ps on every clock. In scan shift every clock comes from
 the tester at 10 ns.
@@ -281,12 +281,12 @@ minimum delay is 0 on every port.
 The scan ports' function-mode budgets are 29.7% of their chain's clock period.
 In scan shift every port has 3.0 ns, 30% of the 10 ns period.
 
-Sign-off counts each budget from the mean clock arrival at the block's port
-registers, not from the clock pin. For example, ``pkt_ready`` may arrive
-420 ps after ``core_clk`` reaches the port registers, which at SS in the clock
-report of signoff-r12 is 334.5 + 420 = 754.5 ps after the edge at the
-``core_clk`` pin. ``dstc.sdc``
-and ``dstc_shift.sdc`` give the budgets as plain numbers from the clock pin,
+Sign-off counts each budget from the mean clock arrival over all the block's
+registers on that clock, not from the clock pin. For example, ``pkt_ready``
+may arrive 420 ps after that mean arrival of ``core_clk``, which at SS in
+signoff-r12 is 339.2 ps, so 759.2 ps after the edge at the ``core_clk`` pin.
+The port registers lie within 18.4 ps of that mean. ``dstc.sdc`` and
+``dstc_shift.sdc`` give the budgets as plain numbers from the clock pin,
 because the mean arrival differs by corner. For setup they are therefore
 stricter on outputs and looser on inputs than sign-off by that arrival, and for
 hold the other way round. The Liberty models carry the block's own setup, hold
@@ -322,10 +322,9 @@ The M9 straps run from y 2.151 to 136.089 and the M8 straps from x 3.456 to
 The static IR drop limit of 2% per rail covers the block and the SoC grid
 together, since their drops add. Fed at every M9 pin, the block itself used
 1.37% on ``VDD`` (9.59 mV) and 1.25% on ``VSS`` (8.74 mV) in signoff-r12, at
-the workload run's power of 67.59 mW at TT. The SRAMs take 48.30 mW of it,
-their Liberty power plus the assumed 4 mW for each 256x256 and 1.5 mW for
-each other one. That leaves the SoC grid about 0.63% down to the block's
-pins.
+the workload run's power of 67.59 mW at TT, of which the SRAMs take
+48.30 mW (an estimate, see *SRAM models*). That leaves the SoC grid about
+0.63% down to the block's pins.
 
 Scan
 ----

@@ -430,19 +430,20 @@ seen to fail once on a bad input, made in a scratch copy under ``build/``.
    * - ``scripts/rs_gf_tables.py --check``
      - the GF tables in ``rtl/rs_gf_pkg.sv`` equal the generator's
      - the tables before they were regenerated
-   * - ``scripts/compare_routing.py`` (release 1.1's route stage)
+   * - ``scripts/compare_routing.py`` (release 1.1's route stage, built at
+       992ff8c)
      - no net outside the ECO's routed list differs in routing from release
        1.0's DEF, and every routed net exists in both
      - an empty routed list (every changed net then counts as outside it)
-   * - ``scripts/eco_window_test/run.sh`` (``make eco-window-test``, in CI)
+   * - ``scripts/eco_window_test/run.sh`` (``make eco-window-test`` at
+       992ff8c, where release 1.1's window route is built)
      - the ECO's window route on the flow's own small design (gcd, 19
        buffers added): no finding of the router's rule check names both a
        routed net and a held one; fails on a finding it cannot parse
      - the window script of run ECO-7, which left the held nets' patches out
        of the window: 3 findings (corner spacing) between routed and held
        nets
-   * - ``scripts/codeword_drop/repro.sh`` (``make codeword-drop``, in CI,
-       listed in ``signoff/pending``)
+   * - ``scripts/codeword_drop/repro.sh`` (``make codeword-drop``, in CI)
      - the gap part of the testbench's counter_clear run, and the same rule on
        the reproduction's case from its first codeword in sync
        (``+gap_from_word``): every frame arrives whole or cut at the gap with
@@ -459,7 +460,8 @@ seen to fail once on a bad input, made in a scratch copy under ``build/``.
    * - ``tb/mutants/prove.py``
      - a surviving mutant changes no output from a start of zeros (92, 96 and
        107 of the release-1 draw, *Mutant check*, *Proofs of the three
-       survivors in control logic*)
+       survivors in control logic*); on release 1.2's RTL 96 and 107 are
+       proved, and 92 is not (outputs differ in frame 8)
      - the frame position one word late, the table index's lowest bit
        inverted, ``s0_sof`` taken from the end-of-frame flag
 
