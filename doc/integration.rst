@@ -10,10 +10,10 @@ gives what the SoC top needs besides.
 
 Figures here come from run closure-4, the flow on the RTL of commit 52afa81
 and its ECO stage (three threshold-voltage swaps, no wire changed), and from
-its sign-off, run signoff-r12 (``make signoff``), which ended SIGNOFF PASS
-with +12.3 ps of setup at SS and +4.3 ps of hold at FF inside the block.
-Each figure names its run. Release 1.2 is named in the README with its
-commit.
+its sign-off, run signoff-r12 (``make signoff``). That run ended SIGNOFF
+PASS, with +12.3 ps of setup at SS and +4.3 ps of hold at FF inside the
+block, and every own check of ``make signoff`` passed. Each figure names its
+run. Release 1.2 is named in the README with its commit.
 
 Release 1.2
 -----------
