@@ -40,7 +40,9 @@ twelve, and the reset checks act from the first edge after a reset falls.
 The flow is release 1.0's, with the approved list also set in the floorplan
 hook. The base flow ends 8.6 ps short of setup at SS, and the ECO stage swaps
 three buffers of the AES S-box trees to SLVT, with no wire changed (run
-closure-4, `runs/closure4.rst`). `make signoff SIGNOFF_RECORD=1 JOBS=14` at
+closure-4, `runs/closure4.rst`). The die is that of release 1.0, but the
+netlist gives a core 1.2 um wider, so the west and east pins and the power
+straps moved (`doc/integration.rst`). `make signoff SIGNOFF_RECORD=1 JOBS=14` at
 9b254eb (run `signoff-r12`, on that build) ended, in the command's
 words:
 
