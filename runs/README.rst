@@ -358,3 +358,23 @@ otherwise. Each run has a record beside this file.
      - 0
      - 71,177 cells after synthesis, 17,934.9 um2
      - closure4.rst
+   * - signoff-r12
+     - 9b254eb (make signoff SIGNOFF_RECORD=1 JOBS=14 on closure-4's build)
+     - whole sign-off: SIGNOFF PASS (29 passed), make signoff 9 passed, 0 open
+     - +12.3 (sign-off, SS)
+     - 0
+     - +4.3 (sign-off, FF)
+     - 0
+     - 0; DRC deck 0 outside the stock classes
+     - 75,198 cells, 10,727 um2
+     - closure4.rst
+   * - ci-7
+     - f1e49c1 (.ci/run, clean clone)
+     - CI: 10 passed, chien-par-2 open as listed, 17.1 minutes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ci.rst

@@ -190,3 +190,25 @@ empty HOME, alone on the machine. CI now also runs ``make codeword-drop``
 The open steps are chien-par and codeword-drop, as listed. CI took 17.8
 minutes, of which global placement 16.7.
 
+
+Run ci-7: CI of release 1.2
+---------------------------
+
+``.ci/run`` on a clean clone of f1e49c1 with an empty build folder and an empty
+HOME (``env -i`` with PATH and FLOW_HOME only), beside the release run's first
+minutes and nothing else. Release 1.1's steps left CI with its ECO's build;
+``CHIEN_PAR`` 2 and 6 run as two steps, and ``make codeword-drop`` now passes.
+
+::
+
+   chien-par-2    open       30 s
+   chien-par-6    passed     30 s
+   codeword-drop  passed     37 s
+   global_place   passed    960 s
+   signoff_quick  passed    344 s
+   unit           passed    273 s
+   ci: 10 passed, 1 open (signoff/pending), 0 failed, 1024 s
+
+The open step is chien-par-2, as listed. CI took 17.1 minutes, of which global
+placement 16.0. The unit benches took 273 s (they gained the repairs' directed
+cases) and ran beside the flow lane, so they add nothing to the total.

@@ -149,7 +149,9 @@ flow lane builds the flow through global placement and then runs its checks
 (`make ci-place`) beside `signoff run --early` on the placed database. A step
 that exits 1 and is listed under its own name in `signoff/pending` is reported
 as open and does not fail CI; every other failure does, a step that could not
-run (exit 2) included. CI_FIGURES
+run (exit 2) included. CI took 17.1 minutes on a clean clone of f1e49c1 (run
+`ci-7`, `runs/ci.rst`), against a target of 20; 28.4 to 32.4 in runs ci-2 to
+ci-4, when the machine ran slower.
 
 `make signoff` rebuilds the level to GDS, runs the ECO stage on the routed
 database (`make flow-eco`: the last timing misses repaired on the extracted
