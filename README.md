@@ -20,7 +20,7 @@ ECO stage again (run closure-4). `make signoff` builds it and signs it off with
 
 Release 1.2 is commit 9b254eb: the design, flow and ECO that run
 signoff-r12 signed off (the commits after it change only documents, run
-records and a proof script). Its RTL (commit 52afa81) mends these faults of the
+records, the mutant proof script and `signoff/pending`). Its RTL (commit 52afa81) mends these faults of the
 RTL of releases 1.0 and 1.1, each with a bench run that failed before the
 repair and passes after it (`doc/verification.rst`):
 
