@@ -378,3 +378,13 @@ otherwise. Each run has a record beside this file.
      - 
      - 
      - ci.rst
+   * - release-1.2
+     - 5f0cb2c (signoff run --release on closure-4's build)
+     - release run of the sign-off command: SIGNOFF PASS (30 passed), record 20 of 20
+     - +12.3 (sign-off, SS)
+     - 0
+     - +4.3 (sign-off, FF)
+     - 0
+     - 0; DRC deck 0 outside the stock classes
+     - 75,198 cells, 10,727 um2
+     - closure4.rst

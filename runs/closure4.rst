@@ -122,6 +122,15 @@ the flow and ECO above by content hash and ended::
 The sign-off command took about 22 minutes of the run, the drc and rtl
 checks the longest. Hold at FF keeps 4.3 ps, 1.6 ps less than release 1.0.
 
+Release run
+-----------
+
+``signoff run signoff/dstc.toml --release -j 14`` at 5f0cb2c, on the same build
+(run release-1.2), with the record written by signoff-r12 compared (20 of 20
+items passed), ends::
+
+   SIGNOFF PASS dstc: 30 passed; not applicable: frozen, antenna, levels, faults
+
 Not checked
 -----------
 

@@ -49,6 +49,11 @@ words:
     SIGNOFF PASS dstc: 29 passed; not applicable: frozen, antenna, levels, faults, record
     make signoff: 9 passed, 0 open, 0 failed
 
+`signoff run signoff/dstc.toml --release` at 5f0cb2c, on the same build
+(run `release-1.2`), ends:
+
+    SIGNOFF PASS dstc: 30 passed; not applicable: frozen, antenna, levels, faults
+
 Every own check passed: scan shift simulation, four-state reset simulation,
 cell audit, floorplan and scan targets, clock report, views and picture. `make
 signoff` took about 22 minutes on the flow and ECO already built.
