@@ -257,11 +257,11 @@ check reports.
 - Mutants: the draw passes its bars (26 of 30, 18 of 20). Survivors 5, 24
   and 25 are the reject during the table clear and idle or test-mode macro
   pins, as before. Survivor 11, new in this draw, needs an APB master that
-  changes `apb_write` within an access. Of the control survivors, 96 and
-  107 are proved equivalent again on the repaired RTL by
-  `tb/mutants/prove.py`; the proof of 92 now finds outputs that differ within
-  8 cycles, from inputs of the cut decoder that were not checked against
-  what the decoder can produce (`runs/mutants.rst`).
+  changes `apb_write` within an access. Control survivor 96 is proved
+  equivalent again on the repaired RTL by `tb/mutants/prove.py` (so is 107,
+  which this draw did not take); the proof of 92 now finds outputs that
+  differ within 8 cycles, from inputs of the cut-out decoder that were not
+  checked against what the decoder can produce (`runs/mutants.rst`).
 - The flow's own IR figure differs from sign-off's: another corner, power,
   sources and layer resistance (`runs/closure1.rst`).
 - The planned size is corrected from about 50,000 to about 70,000 instances
