@@ -149,9 +149,9 @@ Packet output
 
 Each accepted XGEM frame leaves as its payload of ``pli`` bytes in
 ``ceil(pli/8)`` words, with the header and the pad bytes removed and the payload
-decrypted. A frame's last word leaves only after
-the decoding status of every codeword that the frame touched is known, so
-``pkt_error`` on that word is final. A frame is not held until it is complete:
+decrypted. A frame's last word leaves only after the decoding status of every
+codeword that the frame touched is known, so ``pkt_error`` on that word is
+final. A frame is not held until it is complete:
 its earlier words leave as soon as they are decoded, so the packet buffer must
 be ready to discard a frame that ends with ``pkt_error``. ``pkt_eof`` and
 ``pkt_bytes`` belong to each XGEM frame; a packet that the OLT fragmented
@@ -175,9 +175,9 @@ the FIFO is written behind earlier frames as space frees and starts to leave
 when it reaches the head; it is truncated (``FRAMES_TRUNCATED``) only when the
 FIFO is full. A truncated frame, and a frame that the delineator had to cut
 short at the FS trailer or at a lost codeword, keeps its bytes before the cut
-and ends with an added word of zeros
-that carries ``pkt_eof`` and ``pkt_error``. At most four such frames wait in the
-FIFO at a time; while four wait, new frames are dropped and counted.
+and ends with an added word of zeros that carries ``pkt_eof`` and
+``pkt_error``. At most four such frames wait in the FIFO at a time; while four
+wait, new frames are dropped and counted.
 
 A codeword that finds no decoder buffer slot is dropped (``CW_DROPPED``) and
 ends delineation of its FS frame. A frame in progress ends at the gap with the
