@@ -133,16 +133,23 @@ it is set, the hunt takes only PSyncs that reach the framer from then on.
 
 In sync the local superframe counter steps at every PHY frame, and the
 descrambler is loaded from it and the stored PON-ID, so an uncorrectable SFC or
-PON-ID costs no payload. The received PON-ID is not compared. Either of the
-following returns the framer to hunt as a loss of sync (``SYNC_LOSSES``,
-``IRQ_STATUS[0]``):
+PON-ID costs no payload. Any of the following returns the framer to hunt as a
+loss of sync (``SYNC_LOSSES``, ``IRQ_STATUS[0]``), and the next acquisition
+takes both fields from the line again:
 
 - A missed PSync is counted as a miss but its frame is still delivered; the
   second miss in a row loses sync, and that frame is lost.
 - Each correctable received SFC is compared with the local counter for its PHY
   frame. A disagreement counts a mismatch, an agreement clears the count, and an
   uncorrectable SFC leaves it as it is. The second mismatch in a row loses sync,
-  and that frame is lost. The count is cleared on entering sync.
+  and that frame is lost.
+- Each correctable received PON-ID is compared with the stored PON-ID, all 51
+  bits, under the same rule with a count of its own. The second PON-ID
+  mismatch in a row loses sync, and that frame is lost.
+
+The counts are cleared on entering sync. A PON-ID stored wrong at acquisition,
+from a miscorrected structure or an OLT that changes its PON-ID in sync, is
+therefore replaced within four PHY frames.
 
 Packet output
 -------------

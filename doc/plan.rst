@@ -30,8 +30,9 @@ Data path
      - PSync hunt over all 16 bit offsets, hunt, pre-sync and sync states,
        frame length in codewords from ``FRAME_CW``, SFC and PON-ID corrected by
        ``hec_decoder``, descrambler. The received fields acquire sync. In sync
-       each correctable SFC is compared with the local superframe counter, and
-       the second mismatch in a row returns the framer to hunt.
+       each correctable SFC is compared with the local superframe counter and
+       each correctable PON-ID with the stored one, and the second mismatch in
+       a row of either returns the framer to hunt.
      - In sync the descrambler is loaded from the local superframe counter and
        the stored PON-ID, so an uncorrectable HEC costs no payload.
    * - ``rs_syndrome``

@@ -294,8 +294,8 @@ Superframe counter, failed locators and key expansion
 Three runs cover the framer's check of the received superframe counter
 (*Sakhalin-DSTC interface*, *PMA input and frame sync*), codewords that fail with a
 register length above t (*Packet output*), and AES while key expansions follow each
-other (*Shared resources*). The split_sync run takes the first in its last 23 PHY
-frames, the errors run the second in its last 9, and key_churn the third. The
+other (*Shared resources*). The split_sync run takes the first in its PHY frames
+10 to 32, the errors run the second in its last 9, and key_churn the third. The
 testbench's own document describes them (*Top-level testbench*, *Runs*), and the
 cases' README gives how their streams are drawn. The expected files of split_sync
 come from the model, which leaves sync at the second correctable SFC in a row that
@@ -342,10 +342,81 @@ copies pass on the repaired RTL. Without the ``KEY_CONTEXT`` writes, the key_chu
 case passes on the RTL of 0541346 (run as an ordinary case with random
 ``pkt_ready``), so its failure comes from the key expansions.
 
-On the repaired RTL the three runs pass, and in split_sync ``SYNC_LOSSES`` reads 5
-and ``PSBD_HEC_ERRORS`` 0. Placed one word earlier or two later, the same rx reset
-does not lose exactly 508 words, and the run then fails only with "PSBD_HEC_ERRORS
-reads 2, expected 0", while every frame still matches.
+On the repaired RTL the three runs pass, and in split_sync ``SYNC_LOSSES`` read 5
+and ``PSBD_HEC_ERRORS`` 0 before the PON-ID scenarios were added. Placed one word
+earlier or two later, the same rx reset does not lose exactly 508 words, and the
+run then fails only with "PSBD_HEC_ERRORS reads 2, expected 0", while every frame
+still matches.
+
+PON-ID check
+------------
+
+In sync the framer compares each correctable received PON-ID with the stored one,
+and the second mismatch in a row is a loss of sync (*Sakhalin-DSTC interface*,
+*PMA input and frame sync*). The split_sync run covers this in its PHY frames 33
+to 47 with two scenarios. In the first, sync is confirmed by a PON-ID structure
+with four bit errors that the HEC corrects to another PON-ID, so the descrambler
+seed is wrong. In the second, the OLT changes its PON-ID while the framer is in
+sync. In both the framer must leave sync at the second disagreeing PON-ID and
+take the line's PON-ID at the next acquisition, and every frame after that must
+arrive. The bench also reads the stored PON-ID while the framer is in sync on the
+miscorrected one, and again at the end (*Top-level testbench*, *Runs*). On a
+scratch copy of the model without the PON-ID compare the generator's own check
+stops with "PHY frames received in sync [..., 33, 34, 37, 38, 39, 40, 41, 42, 43,
+44, 45, 46, 47] differ from the plan [..., 33, 34, 37, 38, 41, 42, 43, 46, 47]",
+which also ends the self-test. Given the case's seeds directly, the self-test's
+own check fails as well ("sync lost at the second disagreeing PON-ID, then the
+line's PON-ID taken again").
+
+On release 1.2's RTL (commit 52afa81) the framer stored the PON-ID at acquisition
+and never compared it. There the run fails with 74 errors, among them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - error line
+     - cause
+   * - "SYNC_LOSSES reads 6, expected 8"
+     - no loss of sync at a disagreeing PON-ID
+   * - "CW_UNCORRECTABLE reads 63, expected 31"
+     - every codeword from frame 37 on is descrambled with the miscorrected
+       PON-ID and fails
+   * - "APB read of 018 (PON_ID_LOW at the end) returned 5662eac9, expected
+       aa1f01dd"
+     - the miscorrected PON-ID is still stored at the end
+   * - "expected frame 206 (Port-ID 0401, 3 words, codewords 164 to 164) was
+       not delivered", and the 52 frames after it
+     - 53 of 259 frames lost
+
+The framer stays in sync on the miscorrected PON-ID to the end of the stream,
+so the OLT's change is not reached there with the right PON-ID. A scratch copy of
+the case with the PON-ID structure of frame 37 left clean (same seeds and PMA
+word positions) fails there on the change alone, with "SYNC_LOSSES reads 6,
+expected 7", the old PON-ID read at the end and 26 of 309 frames lost. On the RTL
+of commit 71e1a26 both pass, and split_sync reads ``SYNC_LOSSES`` 8 and
+delivers all 259 frames. The two new reads were seen to fail on scratch copies of
+the case: with line 26 of ``info.hex`` four PHY frames later, the read finds the
+line's PON-ID, and with the stream cut 100 words into frame 45, ``STATUS[1:0]``
+reads pre-sync at the end. The 15 frames add about 0.3 s to split_sync in
+``scripts/run_bench.sh``, where the twelve runs take about 15 s together.
+
+The framer's unit bench (``tb/unit/run_framer.sh``) covers the parts of the
+rule that split_sync does not reach, in PHY frames 94 to 118 after its
+in-service frames, where each PHY frame carries its own PON-ID. Single
+disagreeing PON-IDs, each followed by one that agrees, keep sync and every
+frame. A disagreeing PON-ID, an uncorrectable one and a second disagreeing one
+lose sync at the second, and its frame is lost. An SFC and a PON-ID that
+disagree in the same PHY frame keep sync, because the two counts are separate.
+An OLT change of the PON-ID in bit 50 alone, which leaves the descrambler seed
+as it was, loses sync at the second PHY frame, and the next acquisition stores
+the new PON-ID. On the framer of release 1.2 the bench fails with 7 errors,
+among them "frame 104 delivered 2 codewords, expected none" and "after the
+PON-ID change: PON-ID 5a3c17e920b4d, expected 1a3c17e920b4d". The two cases
+that keep sync pass there, since that framer has no compare. They fail on
+scratch copies of the present framer in which an agreeing PON-ID leaves the
+count set, or in which the SFC count also counts toward a PON-ID loss. The
+bench now simulates 430 us in about 3 s, after a build of about 43 s.
 
 Project checks
 --------------
@@ -362,10 +433,11 @@ seen to fail once on a bad input, made in a scratch copy under ``build/``.
      - bad input that made it fail
    * - ``model/selftest.py``
      - the model against FIPS-197 vectors, the code generators, round trips,
-       the counter clear rule, the framer's check of the received SFC
+       the counter clear rule, the framer's checks of the received SFC and
+       PON-ID
      - one byte of the C.1 expected value changed; a clear that wins over the
        event of its cycle; bit n + 1 clearing counter n; a framer that ignores
-       a disagreeing SFC
+       a disagreeing SFC or PON-ID
    * - ``model/generate.py`` (its own check)
      - the model's receive path returns what was built
      - one more bit flipped in a codeword that already had 16 errors

@@ -169,6 +169,9 @@ class Case:
     def line_sfc(self, index):
         return (self.sfc0 + index) & phy.MASK51
 
+    def line_pon_id(self, index):
+        return self.pon_id
+
     def build(self):
         rng = self.rng
         round_keys = {ctx: aes.expand_key(key) for ctx, key in self.keys.items()}
@@ -190,7 +193,7 @@ class Case:
                     codeword[position] ^= value
                 codewords.append(bytes(codeword))
                 received += codeword[:fs.DATA_BYTES] if len(plan.errors[c]) > rs.T else block
-            line = phy.build_phy_frame(codewords, sfc, self.pon_id, plan.psync, plan.sfc_flips, plan.pon_flips)
+            line = phy.build_phy_frame(codewords, sfc, self.line_pon_id(index), plan.psync, plan.sfc_flips, plan.pon_flips)
 
             frame_starts.append(length // 16)
             for c in range(self.frame_cw):
@@ -548,9 +551,9 @@ def case_errors():
     return case
 
 
-def make_split_sync(seed):
+def make_split_sync(seed, pon_id_seed=None):
     """Split headers and PSync errors in frames 0 to 9, then the superframe counter
-    scenarios, drawn from seed."""
+    scenarios, drawn from seed, and the PON-ID scenarios, drawn from pon_id_seed."""
     case = DisturbedCase("split_sync", seed=404, frame_cw=4)
     rng = case.rng
     clear = [case.port(0x0400, 1)]
@@ -615,7 +618,17 @@ def make_split_sync(seed):
     case.extra_info.append((lambda built: built.frame_starts[6], "PMA word index of the PHY frame at which sync is lost"))
     case.extra_info.append((lambda built: built.frame_starts[8], "PMA word index of the PHY frame that is in sync again"))
     superframe_counter_scenarios(case, seed, clear, unicast, broadcast, rejected)
+    if pon_id_seed is not None:
+        pon_id_scenarios(case, pon_id_seed, clear, unicast, broadcast, rejected)
     return case
+
+
+def case_split_sync():
+    # The PON-ID scenarios get a search of their own, so the frames before them keep the
+    # seed that was found without them.
+    seed = searched(make_split_sync, 1411)
+    pon_id_seed = searched(lambda draw: make_split_sync(seed, draw), 2525)
+    return make_split_sync(seed, pon_id_seed)
 
 
 CYCLES_FRAMING = 32
@@ -1384,7 +1397,7 @@ CASES = {
     "workload": case_workload,
     "decoder_rate": case_decoder_rate,
     "errors": case_errors,
-    "split_sync": lambda: searched(make_split_sync, 1411),
+    "split_sync": case_split_sync,
     "backpressure": case_backpressure,
     "resets": case_resets,
     "contention": case_contention,
@@ -1424,9 +1437,9 @@ def chien_roots(received):
 
 class DisturbedCase(Case):
     """A case with PHY frames that the framer receives in sync with a wrong superframe
-    counter, or that an rx reset cuts short. Only the model can say what comes out of
-    them, so its outputs are the expected files, and every other PHY frame must still
-    come out of it as built."""
+    counter or PON-ID, or that an rx reset cuts short. Only the model can say what comes
+    out of them, so its outputs are the expected files, and every other PHY frame must
+    still come out of it as built."""
 
     def __init__(self, name, seed, frame_cw, **options):
         super().__init__(name, seed, frame_cw, **options)
@@ -1434,10 +1447,15 @@ class DisturbedCase(Case):
         self.disturbed = set()
         self.garbled = set()
         self.slip = None
+        self.pon_id_changes = {}
 
     def line_sfc(self, index):
         jump = sum(value for plan, value in self.jumps.items() if plan <= index)
         return (self.sfc0 + index + jump) & phy.MASK51
+
+    def line_pon_id(self, index):
+        changes = [plan for plan in self.pon_id_changes if plan <= index]
+        return self.pon_id_changes[max(changes)] if changes else self.pon_id
 
     @property
     def frame_words(self):
@@ -1486,7 +1504,7 @@ class DisturbedCase(Case):
         if undisturbed != built.packets:
             problems.append("packet words of undisturbed PHY frames differ")
         if any(plan_of(word) in self.garbled for word in output.packets):
-            problems.append("a PHY frame received with a wrong counter delivers a frame")
+            problems.append("a PHY frame received with a wrong descrambler seed delivers a frame")
 
         # BWmaps and PLOAMs of the frames cut short lie before the cut
         bwmap = []
@@ -1505,7 +1523,7 @@ class DisturbedCase(Case):
         if problems:
             raise SystemExit("case {}: {}".format(self.name, "; ".join(problems)))
 
-        # A PHY frame descrambled with a wrong counter must fail in every codeword, and its
+        # A PHY frame descrambled with a wrong seed must fail in every codeword, and its
         # HLend must be uncorrectable with no Chien root on it, because the decoder may
         # write corrections where the locator has roots. The delineator then ends the FS
         # frame at the HLend in the design as in the model.
@@ -1536,7 +1554,7 @@ def searched(make, seed, attempts=64):
             case.verify(case.build())
         except Unsuitable:
             continue
-        return make(seed + attempt)
+        return seed + attempt
     raise SystemExit("no seed from {} on gives the planned outcome".format(seed))
 
 
@@ -1547,6 +1565,27 @@ def miscorrected_sfc(rng, sfc):
         pattern = flips(rng, 4)
         value, status = hec.decode(structure ^ pattern)
         if status == hec.CORRECTED and value != sfc:
+            return pattern
+
+
+# A PON-ID that differs in k of bits [6:0] puts k bit errors in the HLend of a frame
+# descrambled with it, and the garbled frames need an uncorrectable HLend, so every
+# wrong PON-ID changes at least three of those bits.
+PON_ID_SEED_BITS = 3
+
+
+def seed_bits_changed(pon_id, other):
+    return bin((pon_id ^ other) & 0x7F).count("1")
+
+
+def miscorrected_pon_id(rng, pon_id):
+    """Four bit errors in the PON-ID structure that the HEC takes for another correctable
+    PON-ID, one that changes at least three of the bits [6:0] that seed the descrambler."""
+    structure = hec.encode(pon_id)
+    while True:
+        pattern = flips(rng, 4)
+        value, status = hec.decode(structure ^ pattern)
+        if status == hec.CORRECTED and seed_bits_changed(value, pon_id) >= PON_ID_SEED_BITS:
             return pattern
 
 
@@ -1636,6 +1675,75 @@ def superframe_counter_scenarios(case, seed, clear, unicast, broadcast, rejected
     add()
     case.extra_info.append((first + RX_SLIP_HELD - 1, "PMA word after whose sampling rx_rst_n falls"))
     case.extra_info.append((RX_SLIP_CYCLES, "rx_clk cycles that rx_rst_n is held low"))
+    case.rng = original
+
+
+def pon_id_scenarios(case, seed, clear, unicast, broadcast, rejected):
+    """Two scenarios after the superframe counter ones, each from sync with traffic flowing,
+    drawn from their own generator so the frames before stay as they were. With n the first
+    new frame:
+
+    - Frames n + 1 and n + 2 miss their PSync by three bits, so sync is lost at n + 2, and
+      n + 3 is pre-sync. The PON-ID structure of n + 4, which confirms sync, has four bit
+      errors that decode as another PON-ID, so the descrambler seed is wrong. Frames n + 4
+      and n + 5 are received with that PON-ID and deliver nothing, n + 6 is lost at the
+      second disagreeing PON-ID, n + 7 is pre-sync, and traffic resumes at n + 8.
+    - The OLT changes its PON-ID at n + 10 and scrambles with the new one. Frame n + 10 is
+      received with the stored PON-ID and delivers nothing, n + 11 is lost at the second
+      disagreeing PON-ID, n + 12 is pre-sync, and traffic resumes at n + 13 with the new
+      PON-ID, which the framer holds at the end."""
+    original = case.rng
+    case.rng = rng = random.Random(seed)
+    chooser = mixed_chooser(case, clear, unicast, broadcast, rejected)
+
+    def add(delivered=True, ploams=0, **options):
+        frame = fs.FsFrame(bwmap=[rng.getrandbits(64) for _ in range(rng.randint(1, 2))],
+                           ploams=[case.payload(48) for _ in range(ploams)])
+        case.fill(frame, chooser)
+        errors = [random_errors(rng, rng.randint(0, 16)) for _ in range(case.frame_cw)]
+        return case.add(PhyPlan(frame, delivered=delivered, errors=errors, **options))
+
+    def here():
+        return len(case.plans)
+
+    # two missed PSyncs, then a miscorrected PON-ID confirms sync
+    add(ploams=1)
+    add(psync=phy.PSYNC ^ flips(rng, 3))
+    add(delivered=False, psync=phy.PSYNC ^ flips(rng, 3))
+    add(delivered=False)
+    confirming = here()
+    line_pon_id = case.line_pon_id(confirming)
+    pon_flips = miscorrected_pon_id(rng, line_pon_id)
+    wrong_pon_id, _ = hec.decode(hec.encode(line_pon_id) ^ pon_flips)
+    case.disturbed |= {confirming, confirming + 1}
+    case.garbled |= {confirming, confirming + 1}
+    add(delivered=False, pon_flips=pon_flips)
+    add(delivered=False)
+    add(delivered=False)
+    add(delivered=False)
+    add(ploams=1)
+    add()
+
+    # the OLT's PON-ID changes in sync
+    change = here()
+    new_pon_id = rng.getrandbits(51)
+    while seed_bits_changed(new_pon_id, line_pon_id) < PON_ID_SEED_BITS:
+        new_pon_id = rng.getrandbits(51)
+    case.pon_id_changes[change] = new_pon_id
+    case.disturbed.add(change)
+    case.garbled.add(change)
+    add(delivered=False)
+    add(delivered=False)
+    add(delivered=False)
+    add()
+    add(ploams=1)
+
+    case.extra_info.append((lambda built: built.frame_starts[confirming], "PMA word index of the PHY frame that confirms sync with a miscorrected PON-ID"))
+    case.extra_info.append((wrong_pon_id & 0xFFFFFFFF, "miscorrected PON-ID [31:0]"))
+    case.extra_info.append((wrong_pon_id >> 32, "miscorrected PON-ID [50:32]"))
+    case.extra_info.append((lambda built: built.frame_starts[change], "PMA word index of the first PHY frame with the new PON-ID"))
+    case.extra_info.append((new_pon_id & 0xFFFFFFFF, "new PON-ID [31:0]"))
+    case.extra_info.append((new_pon_id >> 32, "new PON-ID [50:32]"))
     case.rng = original
 
 

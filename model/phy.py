@@ -83,6 +83,7 @@ def receive(words, frame_cw):
     stored_pon = 0
     misses = 0
     mismatches = 0
+    pon_mismatches = 0
 
     while True:
         if state == HUNT:
@@ -121,15 +122,22 @@ def receive(words, frame_cw):
             stored_pon = pon
             misses = 0
             mismatches = 0
+            pon_mismatches = 0
         else:
             stored_sfc = (stored_sfc + 1) & MASK51
-            misses = 0 if psync_match else misses + 1
-            # correctable SFCs checked against the local counter
-            if sfc_status != hec.UNCORRECTABLE:
-                mismatches = mismatches + 1 if sfc != stored_sfc else 0
             psbd_errors = int(sfc_status == hec.UNCORRECTABLE) + int(pon_status == hec.UNCORRECTABLE)
             result.psbd_hec_errors += psbd_errors
-            if misses == 2 or mismatches == 2:
+
+            # PSync, then the SFC against the local counter, then the PON-ID against the stored one
+            misses = 0 if psync_match else misses + 1
+            lost = misses == 2
+            if not lost and sfc_status != hec.UNCORRECTABLE:
+                mismatches = mismatches + 1 if sfc != stored_sfc else 0
+                lost = mismatches == 2
+            if not lost and pon_status != hec.UNCORRECTABLE:
+                pon_mismatches = pon_mismatches + 1 if pon != stored_pon else 0
+                lost = pon_mismatches == 2
+            if lost:
                 state = HUNT
                 result.sync_losses += 1
                 search = expected + 1

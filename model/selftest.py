@@ -187,7 +187,7 @@ def check_counter_clear():
     expect("counters wrap at 32 bits", receive.counter_cycle(values, [1] * receive.COUNTERS)[12] == 0)
 
 
-def check_sfc_resync():
+def check_resync():
     case = generate.CASES["split_sync"]()
     built = case.build()
     words, _ = case.seen(built)
@@ -196,8 +196,18 @@ def check_sfc_resync():
     starts = [frame.start_bit // 16 for frame in framing.frames]
     received = [built.frame_starts.index(start + count if start >= first else start) for start in starts]
     expect("sync lost at the second disagreeing SFC, then pre-sync and sync",
-           received == [1, 2, 3, 4, 5, 8, 9, 10, 11, 12, 15, 16, 17, 20, 21, 24, 25, 26, 28, 31, 32]
-           and framing.sync_losses == 5 and framing.psbd_hec_errors == 0)
+           received[:21] == [1, 2, 3, 4, 5, 8, 9, 10, 11, 12, 15, 16, 17, 20, 21, 24, 25, 26, 28, 31, 32])
+
+    # PON-ID stored from a miscorrected structure at 37, changed by the OLT at 43
+    wrong, _ = hec.decode(hec.encode(case.pon_id) ^ case.plans[37].pon_flips)
+    new = case.line_pon_id(len(case.plans) - 1)
+    stored = {index: frame.pon_id for index, frame in zip(received, framing.frames)}
+    expect("sync lost at the second disagreeing PON-ID, then the line's PON-ID taken again",
+           received[21:] == [33, 34, 37, 38, 41, 42, 43, 46, 47]
+           and stored[37] == stored[38] == wrong != case.pon_id
+           and stored[41] == stored[43] == case.pon_id
+           and stored[46] == stored[47] == new != case.pon_id
+           and framing.sync_losses == 8 and framing.psbd_hec_errors == 0)
 
 
 def main():
@@ -210,7 +220,7 @@ def main():
     check_counter_clear()
     check_trailer_cut()
     check_round_trip()
-    check_sfc_resync()
+    check_resync()
     if failures:
         print("{} check(s) failed".format(len(failures)))
         return 1
