@@ -169,10 +169,11 @@ A codeword whose Berlekamp-Massey register length exceeds 16 fails as the
 key-equation solver ends, and no correction is written into it, so its data
 leave the decoder as received. Any other failed codeword can carry wrong
 corrections, because its failure is known only after its data has left the
-decoder. Where one falls on an XGEM header, that frame can come out with another
-length or sideband, and the rest of its FS frame can be lost or delineated
-wrongly (``XGEM_HEC_ERRORS``). Every frame that touches a failed codeword ends
-with ``pkt_error``.
+decoder. Where one falls on the HLend or an XGEM header, that frame can come out
+with another length or sideband, and the rest of its FS frame, BWmap and PLOAMs
+included, can be lost or delineated wrongly (``XGEM_HEC_ERRORS``,
+``BWMAP_DROPPED``, ``PLOAM_DROPPED``). Every frame that touches a failed
+codeword ends with ``pkt_error``.
 
 Frames are delivered in the order in which they were received. In the FIFO a
 frame takes its data words and two more, and it fits the FIFO when that total

@@ -111,9 +111,9 @@ Internal streams
    ``fr_tag[52:0] = {sof, eof, sfc[50:0]}``, valid with ``fr_first``. ``sof``
    marks the first codeword of a PHY frame and ``eof`` the last. Only frames
    received in sync are passed on. No back pressure; a codeword that finds no
-   free buffer slot is dropped and counted, and so is one that a new first word
-   cuts off (loss of sync). The next codeword that takes a slot carries a gap
-   mark.
+   free buffer slot is dropped and counted, and one that a new first word cuts
+   off is dropped without a count. The next codeword that takes a slot carries
+   a gap mark.
 
 ``rs_decoder`` to ``xgem_delineator``
    ``dec_valid``, ``dec_ready``, ``dec_data[63:0]``, ``dec_status``,
