@@ -519,11 +519,11 @@ timing across a hierarchy to add to its figures.
 RTL freeze
 ----------
 
-Release 1.0's RTL was frozen at commit 1113b93. Release 1.2's RTL is that of
-commit 52afa81: release 1.1's counter clear and the repairs of the framer's
-superframe check, the dropped-codeword gap, frames cut at the trailer,
-outputs in reset, failed codewords above t and round-key writes during
-expansion. The
+Release 1.0's RTL was frozen at commit 1113b93. Release 1.3's RTL is that of
+commit 9df5204: release 1.1's counter clear, release 1.2's repairs of the
+framer's superframe check, the dropped-codeword gap, frames cut at the
+trailer, outputs in reset, failed codewords above t and round-key writes
+during expansion, and release 1.3's PON-ID check in the framer. The
 first full pass to GDS (run ``route-2``, RTL 52e22e6) asked for no change of
 structure: setup and hold were met by the flow, and the gate-level runs of the
 bench passed on the synthesized netlist. One change came from a failing test:

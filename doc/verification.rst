@@ -394,7 +394,7 @@ so the OLT's change is not reached there with the right PON-ID. A scratch copy o
 the case with the PON-ID structure of frame 37 left clean (same seeds and PMA
 word positions) fails there on the change alone, with "SYNC_LOSSES reads 6,
 expected 7", the old PON-ID read at the end and 26 of 309 frames lost. On the RTL
-of commit 71e1a26 both pass, and split_sync reads ``SYNC_LOSSES`` 8 and
+of commit 9df5204 both pass, and split_sync reads ``SYNC_LOSSES`` 8 and
 delivers all 259 frames. The two new reads were seen to fail on scratch copies of
 the case: with line 26 of ``info.hex`` four PHY frames later, the read finds the
 line's PON-ID, and with the stream cut 100 words into frame 45, ``STATUS[1:0]``
