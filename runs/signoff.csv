@@ -4,19 +4,19 @@ dstc,bench_correction_latency,56
 dstc,bench_keystream_interval,11
 dstc,bench_lost_frames,0
 dstc,bench_sustained_cycles,42848
-dstc,cell_area_um2,10727.3
-dstc,core_area_um2,26844
+dstc,cell_area_um2,10808.1
+dstc,core_area_um2,26771.7
 dstc,die_area_um2,28665.4
-dstc,excepted_endpoints,3190
+dstc,excepted_endpoints,3192
 dstc,exceptions,24
-dstc,hold_slack_ns,0.004307
+dstc,hold_slack_ns,0.001127
 dstc,max_delays_ns,10.941
 dstc,period_ns,0.941
-dstc,power_mw,67.5925
-dstc,setup_slack_ns,0.012303
-dstc,synth_cells,71168
-dstc,timed_endpoints,43721
-dstc,wire_length_um,423045
+dstc,power_mw,67.4387
+dstc,setup_slack_ns,0.015227
+dstc,synth_cells,70915
+dstc,timed_endpoints,43725
+dstc,wire_length_um,424568
 dstc-release11,bench_codeword_interval,124
 dstc-release11,bench_correction_latency,56
 dstc-release11,bench_keystream_interval,11
