@@ -8,35 +8,30 @@ supplies, times it by its Liberty models and tests it through eight scan
 chains. What the ports do is specified in *Sakhalin-DSTC interface*. This page
 gives what the SoC top needs besides.
 
-Figures here come from run closure-4, the flow on the RTL of commit 52afa81
-and its ECO stage (three threshold-voltage swaps, no wire changed), and from
-its sign-off, run signoff-r12 (``make signoff``). That run ended SIGNOFF
-PASS, with +12.3 ps of setup at SS and +4.3 ps of hold at FF inside the
-block, and every own check of ``make signoff`` passed. Each figure names its
-run. Release 1.2 is named in the README with its commit.
+Figures here come from run closure-5, the flow on the RTL of commit 9df5204
+and its ECO stage (one threshold-voltage swap, no wire changed), and from its
+sign-off, run signoff-r13 (``make signoff``). That run ended SIGNOFF PASS,
+with +15.2 ps of setup at SS and +1.1 ps of hold at FF inside the block, and
+every own check of ``make signoff`` passed. Each figure names its run.
+Release 1.3 is named in the README with its commit.
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 is a new layout of the design, which carries release 1.1's
-``COUNTER_CLEAR`` register and repairs of the RTL. The SoC sees these changes
-at the ports (*Sakhalin-DSTC interface*):
+Release 1.3 is a new layout of the design with one change of the RTL. The SoC
+sees these changes against release 1.2:
 
-- ``pkt_valid``, ``bwm_valid``, ``apb_ready``, ``apb_slverr`` and ``irq``
-  fall with their reset pin, combinationally through the domain's reset
-  synchroniser, and no longer at the next edge of their clock (see *Resets*).
-- The framer also leaves sync when two correctable received SFCs in a row
-  disagree with its local superframe counter (*PMA input and frame sync*).
-- A codeword dropped for lack of a decoder buffer slot ends its FS frame. A
-  frame in progress ends at the gap with an added word of zeros that carries
-  ``pkt_eof`` and ``pkt_error``, and delineation resumes at the next FS frame
-  (*Packet output*).
-- Against release 1.1, every pin on the west and east edges has moved: the
-  PMA pins lie 10.368 um lower, and the packet and BWmap pins stand at new
-  places along the east edge. The M9 straps lie 0.54 um further west, and
-  the M8 straps are longer (*Outline and pins*, *Power*). The outline, the
-  north pins and the pin layers are kept. The LEF abstract, the Liberty
-  models and the netlist all replace the earlier ones.
+- The framer also leaves sync when two correctable received PON-IDs in a row
+  disagree with the stored PON-ID, and the next acquisition takes the line's
+  PON-ID (*Sakhalin-DSTC interface*, *PMA input and frame sync*). An OLT that
+  changes its PON-ID therefore costs the ONU a loss of sync (``SYNC_LOSSES``,
+  ``IRQ_STATUS[0]``) and about three PHY frames.
+- Every pin on the west and east edges has moved: the PMA pins lie 20.928 um
+  higher, and the packet and BWmap pins stand at new places along the east
+  edge. The M9 straps lie 0.216 um further east, and the M8 straps are
+  shorter (*Outline and pins*, *Power*). The outline, the north pins and the
+  pin layers are kept. The LEF abstract, the Liberty models and the netlist
+  all replace the earlier ones.
 
 Views
 -----
@@ -50,7 +45,7 @@ build that already exists, it runs no flow step::
 
 ``DSTC_VIEWS`` moves the output folder, and ``DSTC_VIEWS_SPEF_SLOW`` and
 ``DSTC_VIEWS_SPEF_FAST`` take other parasitics for one corner. In run
-signoff-r12, with the flow and the ECO stage up to date, the target took
+closure-5, with the flow and the ECO stage up to date, the target took
 under 2 minutes on 2 threads.
 
 .. list-table::
@@ -79,8 +74,8 @@ extraction. It leaves out via resistance, which the sign-off command's own
 extraction adds. The first line of the LEF and of each Liberty model names the
 script that wrote it, and the header of each model says which corner it is
 and that the SRAM arcs in it are estimates. The LEF and the two models
-committed under ``views/`` were written from run closure-4, and the ones
-that signoff-r12 built are the same files byte for byte. Every whole
+committed under ``views/`` were written from run closure-5, and the ones
+that signoff-r13 built passed its comparison with them. Every whole
 sign-off run checks that they equal the ones it has just built, with Liberty
 figures allowed to differ by 1% or 0.5 ps.
 
@@ -100,7 +95,7 @@ Outline and pins
 The outline is 207.36 x 138.24 um with its origin at the lower left corner,
 and the edges below are those of the block placed unrotated (R0). Signal pins
 are 0.024 um wide and 0.084 um deep, at the die edge. Positions are the pin
-centres in um along the edge, from the committed LEF (run closure-4).
+centres in um along the edge, from the committed LEF (run closure-5).
 
 .. list-table::
    :header-rows: 1
@@ -113,20 +108,20 @@ centres in um along the edge, from the committed LEF (run closure-4).
    * - west
      - M4
      - ``rx_rst_n``, ``rx_data[15:0]``, ``rx_clk``
-     - y 99.276 to 100.908; ``rx_clk`` at 100.140
+     - y 120.204 to 121.836; ``rx_clk`` at 121.068
    * - east
      - M4
      - ``pkt_data[63:0]``, ``pkt_port_id[15:0]``, ``pkt_last_fragment``,
        ``pkt_error``, ``pkt_eof``, ``pkt_bytes[2:0]``
-     - y 2.412 to 60.876, interleaved
+     - y 3.276 to 64.332, interleaved
    * - east
      - M4
      - ``pkt_ready``, ``pkt_valid``
-     - y 63.372, 64.044
+     - y 65.676, 66.252
    * - east
      - M4
      - ``bwm_ready``, ``bwm_valid``, ``bwm_sof``, ``bwm_data[63:0]``
-     - y 104.268 to 137.388
+     - y 105.708 to 137.388
    * - north
      - M5
      - ``irq``, APB (``apb_*``), ``presetn``, ``pclk``
@@ -158,7 +153,7 @@ The three clocks are asynchronous to each other. Each enters at its own pin and
 has its own tree inside the block, built from that pin. The insertion delay is
 given as the mean clock arrival at the port registers (the registers on paths
 to and from the ports) and as the range and mean over all registers, from
-the clock report of run signoff-r12 (``make clock-report`` on closure-4's
+the clock report of run signoff-r13 (``make clock-report`` on closure-5's
 database, flow extraction).
 
 .. list-table::
@@ -175,20 +170,20 @@ database, flow extraction).
      - core clock, 1.0625 GHz
      - 941 ps
      - 28.23 ps
-     - 334.5 / 196.4
-     - 309.6 to 409.9, mean 339.2
+     - 385.3 / 227.4
+     - 359.7 to 445.8, mean 392.0
    * - ``rx_clk``
      - PMA recovered clock, 622.08 MHz
      - 1607.5 ps
      - 48.225 ps
-     - 139.2 / 80.4
-     - 136.3 to 141.0, mean 138.9
+     - 139.0 / 80.2
+     - 132.1 to 140.9, mean 138.1
    * - ``pclk``
      - APB clock, 125 MHz
      - 8 ns
      - 240 ps
-     - 132.9 / 77.8
-     - 131.5 to 133.9, mean 132.9
+     - 131.8 / 77.1
+     - 130.9 to 133.1, mean 131.8
 
 Hold uncertainty is 8 ps on every clock. In scan shift every clock comes from
 the tester at 10 ns.
@@ -284,8 +279,8 @@ In scan shift every port has 3.0 ns, 30% of the 10 ns period.
 Sign-off counts each budget from the mean clock arrival over all the block's
 registers on that clock, not from the clock pin. For example, ``pkt_ready``
 may arrive 420 ps after that mean arrival of ``core_clk``, which at SS in
-signoff-r12 is 339.2 ps, so 759.2 ps after the edge at the ``core_clk`` pin.
-The port registers lie within 18.4 ps of that mean. ``dstc.sdc`` and
+signoff-r13 is 392.0 ps, so 812.0 ps after the edge at the ``core_clk`` pin.
+The port registers lie within 22.0 ps of that mean. ``dstc.sdc`` and
 ``dstc_shift.sdc`` give the budgets as plain numbers from the clock pin,
 because the mean arrival differs by corner. For setup they are therefore
 stricter on outputs and looser on inputs than sign-off by that arrival, and for
@@ -309,30 +304,30 @@ Power
      - ``VSS``
    * - M9
      - vertical
-     - 9 straps, 1.6 um wide, left edges from x 16.156 every 21.6 um
-     - 10 straps, 1.6 um wide, left edges from x 5.356 every 21.6 um
+     - 9 straps, 1.6 um wide, left edges from x 16.372 every 21.6 um
+     - 10 straps, 1.6 um wide, left edges from x 5.572 every 21.6 um
    * - M8
      - horizontal
      - 12 straps, 1.6 um wide, lower edges from y 9.46 every 10.8 um
      - 13 straps, 1.6 um wide, lower edges from y 4.06 every 10.8 um
 
-The M9 straps run from y 2.151 to 136.089 and the M8 straps from x 3.456 to
-203.904. There is one supply, at 0.7 V nominal (0.63 V at SS, 0.77 V at FF).
+The M9 straps run from y 2.151 to 136.089 and the M8 straps from x 3.672 to
+203.58. There is one supply, at 0.7 V nominal (0.63 V at SS, 0.77 V at FF).
 
 The static IR drop limit of 2% per rail covers the block and the SoC grid
 together, since their drops add. Fed at every M9 pin, the block itself used
-1.37% on ``VDD`` (9.59 mV) and 1.25% on ``VSS`` (8.74 mV) in signoff-r12, at
-the workload run's power of 67.59 mW at TT, of which the SRAMs take
+1.34% on ``VDD`` (9.39 mV) and 1.25% on ``VSS`` (8.77 mV) in signoff-r13, at
+the workload run's power of 67.44 mW at TT, of which the SRAMs take
 48.30 mW (an estimate, see *SRAM models*). That leaves the SoC grid about
-0.63% down to the block's pins.
+0.66% down to the block's pins.
 
 Scan
 ----
 
 There are eight chains, each on one clock, and no chain crosses a domain. Flops
 are scan flops with only an inverted output, so a chain with an odd number of
-flops inverts the data. The lengths are those of run closure-4's ECO
-database, on which signoff-r12's shift simulation passed on all eight chains
+flops inverts the data. The lengths are those of run closure-5's ECO
+database, on which signoff-r13's shift simulation passed on all eight chains
 (three runs of 1,732 cycles at 10 ns).
 
 .. list-table::
@@ -345,15 +340,15 @@ database, on which signoff-r12's shift simulation passed on all eight chains
      - clock
      - flops
      - output
-   * - 0 to 2
-     - ``scan_in[0]`` to ``[2]``
-     - ``scan_out[0]`` to ``[2]``
+   * - 0 to 3
+     - ``scan_in[0]`` to ``[3]``
+     - ``scan_out[0]`` to ``[3]``
      - ``core_clk``
      - 1,668 each
      - as shifted in
-   * - 3 to 5
-     - ``scan_in[3]`` to ``[5]``
-     - ``scan_out[3]`` to ``[5]``
+   * - 4 and 5
+     - ``scan_in[4]``, ``scan_in[5]``
+     - ``scan_out[4]``, ``scan_out[5]``
      - ``core_clk``
      - 1,667 each
      - inverted
@@ -370,7 +365,7 @@ database, on which signoff-r12's shift simulation passed on all eight chains
      - 86
      - as shifted in
 
-The chains hold 10,227 flops. The 34 flops left out are the 30 with an
+The chains hold 10,228 flops. The 34 flops left out are the 30 with an
 asynchronous reset (the three reset synchronisers and the rx FIFO's
 synchronisers) and the first stages of the four APB synchronisers. Shift runs
 at 100 MHz on all three clocks, and a full load takes 1,668 shift cycles.
@@ -422,8 +417,11 @@ Open items
 
 These items touch integration:
 
-- Hold keeps 4.3 ps of room at FF inside the block (signoff-r12), on a path
-  into an SRAM address pin, so the figure is an estimate. The sign-off
+- Hold keeps 1.1 ps of room at FF inside the block (signoff-r13), on the
+  paths from ``scan_in[0]`` and ``scan_in[1]`` to their chains' first flops
+  under the 280 ps function-mode scan budget, and 5.5 ps at SS. Inside the
+  block the next paths keep 6.5 ps at FF (into an SRAM data pin, so an
+  estimate) and 8.1 ps between two registers. The sign-off
   command's notes (*closing*, asap7 at 20,000 cells and more) report hold
   inside a block 4 to 6 ps worse in flat timing at a top than in the block
   alone, so that room may not cover it.

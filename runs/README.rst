@@ -388,3 +388,43 @@ otherwise. Each run has a record beside this file.
      - 0; DRC deck 0 outside the stock classes
      - 75,198 cells, 10,727 um2
      - closure4.rst
+   * - closure-5
+     - 9df5204 (mended framer, flow to GDS from an empty folder), ECO stage at the same scripts
+     - GDS and ECO (one Vt swap)
+     - -1.2 before the ECO, +14.9 after (ECO session, SS)
+     - 0 after the ECO
+     - +0.8 (ECO session, FF)
+     - 0
+     - 0
+     - 70,924 cells after synthesis, 17,892.8 um2
+     - closure5.rst
+   * - signoff-r13
+     - e94a447 (make signoff SIGNOFF_RECORD=1 JOBS=14 on closure-5's build)
+     - whole sign-off: SIGNOFF PASS (29 passed), make signoff 9 passed, 0 open
+     - +15.2 (sign-off, SS)
+     - 0
+     - +1.1 (sign-off, FF)
+     - 0
+     - 0; DRC deck 0 outside the stock classes
+     - 76,430 cells, 10,808 um2
+     - closure5.rst
+   * - release-1.3
+     - 12df2a7 (signoff run --release on closure-5's build)
+     - release run of the sign-off command: SIGNOFF PASS (30 passed), record 20 of 20
+     - +15.2 (sign-off, SS)
+     - 0
+     - +1.1 (sign-off, FF)
+     - 0
+     - 0; DRC deck 0 outside the stock classes
+     - 76,430 cells, 10,808 um2
+     - closure5.rst
+   * - ci-8
+     - 12df2a7 (.ci/run, clean clone)
+     - CI: 10 passed, chien-par-2 open as listed, 14.5 minutes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ci.rst

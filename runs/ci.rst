@@ -212,3 +212,28 @@ minutes and nothing else. Release 1.1's steps left CI with its ECO's build;
 The open step is chien-par-2, as listed. CI took 17.1 minutes, of which global
 placement 16.0. The unit benches took 273 s (they gained the repairs' directed
 cases) and ran beside the flow lane, so they add nothing to the total.
+
+Run ci-8: CI of release 1.3
+---------------------------
+
+``.ci/run`` on a clean clone of 12df2a7 with an empty build folder and an empty
+HOME (``env -i`` with PATH and FLOW_HOME only), on an otherwise idle machine.
+The framer unit bench gained the PON-ID cases and split_sync its PON-ID part.
+
+::
+
+   cases          passed     29 s
+   chien-par-2    open       23 s
+   chien-par-6    passed     26 s
+   codeword-drop  passed     33 s
+   early          passed     53 s
+   four_state     passed      3 s
+   global_place   passed    812 s
+   model          passed      7 s
+   place          passed     58 s
+   signoff_quick  passed    290 s
+   unit           passed    227 s
+   ci: 10 passed, 1 open (signoff/pending), 0 failed, 870 s
+
+The open step is chien-par-2, as listed. CI took 14.5 minutes, of which global
+placement 13.5, on a machine that had no other run beside it.

@@ -6,15 +6,42 @@ framer, RS(248,216) decoder, XGEM delineator, Port-ID filter, AES-128 CTR, and
 OpenROAD-flow-scripts on ASAP7, on an approved cell list, at 941 ps, with nine
 SRAM macros, as one flat level `dstc`.
 
-![routed layout, run closure-4](runs/closure4_routed.png)
+![routed layout, run closure-5](runs/closure5_routed.png)
 
-**Status: release 1.2 signed off** (run `signoff-r12`, below). Release 1.2 is a new layout of the
-repaired RTL: release 1.1's `COUNTER_CLEAR` register now stands in `rtl/`,
-beside the repairs listed below, and the design went through the flow and its
-ECO stage again (run closure-4). `make signoff` builds it and signs it off with
-`signoff/dstc.toml`. What stays open is listed under *Open items*;
+**Status: release 1.3 signed off** (run `signoff-r13`, below). Release 1.3 is
+a new layout of the RTL with the framer's PON-ID check, made by the flow and
+ECO stage of release 1.2 (run closure-5). `make signoff` builds it and signs
+it off with `signoff/dstc.toml`. What stays open is listed under *Open items*;
 `signoff/pending` keeps one own row, the decoder-rate run at `CHIEN_PAR` = 2
 (the design uses 3).
+
+## Release 1.3
+
+Release 1.3 is commit e94a447: the design, flow and ECO that run signoff-r13
+signed off (the commits after it change only documents and run records). Its
+RTL (commit 9df5204) mends one fault of release 1.2:
+
+| fault | repair | bench run |
+|---|---|---|
+| A wrong stored PON-ID, from a miscorrected PON-ID structure at the sync PSBd or from an OLT that changed its PON-ID in sync, held the framer in sync with a wrong descrambler seed, so every codeword failed and nothing was delivered. | In sync, two correctable PON-IDs in a row that disagree with the stored one are a loss of sync, with a count apart from the SFC's (*PMA input and frame sync*). | split_sync (frames 33 to 47), framer unit bench |
+
+The flow, its settings and the ECO stage are release 1.2's. The base flow
+ends 1.2 ps short of setup at SS, and the ECO stage swaps one buffer of an
+AES S-box tree to SLVT, with no wire changed (run closure-5,
+`runs/closure5.rst`). The netlist gives a core 0.54 um narrower within the
+same die, so the west and east pins and the power straps moved
+(`doc/integration.rst`). `make signoff SIGNOFF_RECORD=1 JOBS=14` at e94a447
+(run `signoff-r13`, on that build) ended, in the command's words:
+
+    SIGNOFF PASS dstc: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    make signoff: 9 passed, 0 open, 0 failed
+
+Every own check passed: scan shift simulation, four-state reset simulation,
+cell audit, floorplan and scan targets, clock report, views and picture.
+`runs/signoff.csv` holds its figures. `signoff run signoff/dstc.toml
+--release` at 12df2a7, on the same build (run `release-1.3`), ends:
+
+    SIGNOFF PASS dstc: 30 passed; not applicable: frozen, antenna, levels, faults
 
 ## Release 1.2
 
@@ -50,14 +77,7 @@ words:
     make signoff: 9 passed, 0 open, 0 failed
 
 `signoff run signoff/dstc.toml --release` at 5f0cb2c, on the same build
-(run `release-1.2`), ends:
-
-    SIGNOFF PASS dstc: 30 passed; not applicable: frozen, antenna, levels, faults
-
-Every own check passed: scan shift simulation, four-state reset simulation,
-cell audit, floorplan and scan targets, clock report, views and picture. `make
-signoff` took about 22 minutes on the flow and ECO already built.
-`runs/signoff.csv` holds its figures.
+(run `release-1.2`), ended with SIGNOFF PASS, 30 passed (`runs/closure4.rst`).
 
 Release 1.1's ECO (`flow/release11.mk`, `flow/release11_edit.tcl`,
 `flow/release11_route.tcl`, `flow/eco_route.tcl`, `flow/eco_route_window.py`,
@@ -88,48 +108,48 @@ signoff`. Open, none of it a check of the sign-off command: the items under
 
 ## Targets against results
 
-Figures are from run `signoff-r12`: `make signoff SIGNOFF_RECORD=1 JOBS=14` on
-the build of run closure-4 (flow at 52afa81 from an empty build folder, ECO
-stage at 9b254eb), sign-off at 9b254eb (`runs/closure4.rst`). The sign-off
+Figures are from run `signoff-r13`: `make signoff SIGNOFF_RECORD=1 JOBS=14` on
+the build of run closure-5 (flow and ECO stage at 9df5204 from an empty build
+folder), sign-off at e94a447 (`runs/closure5.rst`). The sign-off
 command judges the limits; the figures are its own unless the row says
 otherwise.
 
 | target | limit | result | run |
 |---|---|---|---|
-| parasitics | every loaded net extracted | passes at SS, TT and FF | signoff-r12 |
-| core clock setup, routed, extracted | slack >= 0 at SS, TT, FF | +12.3 ps SS, +169.0 ps TT, +244.1 ps FF (function mode) | signoff-r12 |
-| hold, both modes | slack >= 0 at SS, TT, FF | +23.5 ps SS, +19.9 ps TT, +4.3 ps FF | signoff-r12 |
-| port registers from the mean clock arrival (core_clk) | 5% of the period, 47.05 ps | 18.4 ps SS | signoff-r12 |
-| clock slew | 60 ps | 36.3 ps | signoff-r12 |
-| core_clk spread over all registers | none (60 ps aimed at) | 100.3 ps SS (clock report, own check) | signoff-r12 |
-| data slew and capacitance | Liberty's limits (320 ps) | electrical passes (13 of 13 items) | signoff-r12 |
-| routing and DRC | no router violation or open; DRC beyond a stock block's classes | 0 router violations, routing passes (6 of 6 items); DRC 0 outside the stock classes | signoff-r12 |
-| LVS | clean | passes (7 of 7 items) | signoff-r12 |
-| static IR drop | 2% per rail | 1.37% (9.59 mV) worst rail | signoff-r12 |
-| power, workload run, TT | reported | 67.59 mW, of which the SRAMs 48.30 | signoff-r12 |
-| SLVT share | at most 32% | 26.5% after synthesis, 18.5% final (cell audit, own check) | signoff-r12 |
-| cells outside the approved list | none in any netlist | none in 27 netlists and databases (cell audit, own check) | signoff-r12 |
-| size | planned about 50,000; ceiling 100,000 | 71,168 after synthesis, 75,198 placed and routed; 64,764 by sign-off's size count (buffers and ties aside) | signoff-r12 |
-| outline | 1.5:1, 56% starting utilization; die at most 28,666 um2 | die 207.36 x 138.24 um (28,665.4 um2), 56.0% at the floorplan | signoff-r12 |
-| scan | eight chains, shift through every chain | 10,231 scan flops, 10,227 in 8 chains; shift simulation passes on the final database (own check) | signoff-r12 |
-| RTL matches the final netlist | rtl check, equiv, gatesim | all three pass | signoff-r12 |
-| lost XGEM frames, sustained run | 0 | 0 | signoff-r12 |
-| sustained run length | at least 40,000 core cycles | 42,848 | signoff-r12 |
-| codeword interval, decoder rate | at most 124 cycles | 124 | signoff-r12 |
-| correction latency | at most 64 cycles | 56 | signoff-r12 |
-| keystream interval | at most 15 cycles | 11 | signoff-r12 |
-| coverage | 90% of lines and branches | 99.67% lines, 99.18% branches | signoff-r12 |
-| mutants caught | 85% of 30, 70% of 20 in control | 87% of 30 (26 caught), 90% of 20 (18 caught) | signoff-r12 |
+| parasitics | every loaded net extracted | passes at SS, TT and FF | signoff-r13 |
+| core clock setup, routed, extracted | slack >= 0 at SS, TT, FF | +15.2 ps SS, +162.5 ps TT, +237.9 ps FF (function mode) | signoff-r13 |
+| hold, both modes | slack >= 0 at SS, TT, FF | +5.5 ps SS, +5.4 ps TT, +1.1 ps FF | signoff-r13 |
+| port registers from the mean clock arrival (core_clk) | 5% of the period, 47.05 ps | 22.0 ps SS | signoff-r13 |
+| clock slew | 60 ps | 32.6 ps | signoff-r13 |
+| core_clk spread over all registers | none (60 ps aimed at) | 86.0 ps SS (clock report, own check) | signoff-r13 |
+| data slew and capacitance | Liberty's limits (320 ps) | electrical passes (13 of 13 items) | signoff-r13 |
+| routing and DRC | no router violation or open; DRC beyond a stock block's classes | 0 router violations, routing passes (6 of 6 items); DRC 0 outside the stock classes | signoff-r13 |
+| LVS | clean | passes (7 of 7 items) | signoff-r13 |
+| static IR drop | 2% per rail | 1.34% (9.39 mV) worst rail | signoff-r13 |
+| power, workload run, TT | reported | 67.44 mW, of which the SRAMs 48.30 | signoff-r13 |
+| SLVT share | at most 32% | 24.8% after synthesis, 16.6% final (cell audit, own check) | signoff-r13 |
+| cells outside the approved list | none in any netlist | none in 27 netlists and databases (cell audit, own check) | signoff-r13 |
+| size | planned about 50,000; ceiling 100,000 | 70,915 after synthesis, 76,430 placed and routed; 64,560 by sign-off's size count (buffers and ties aside) | signoff-r13 |
+| outline | 1.5:1, 56% starting utilization; die at most 28,666 um2 | die 207.36 x 138.24 um (28,665.4 um2), 56.0% at the floorplan | signoff-r13 |
+| scan | eight chains, shift through every chain | 10,232 scan flops, 10,228 in 8 chains; shift simulation passes on the final database (own check) | signoff-r13 |
+| RTL matches the final netlist | rtl check, equiv, gatesim | all three pass | signoff-r13 |
+| lost XGEM frames, sustained run | 0 | 0 | signoff-r13 |
+| sustained run length | at least 40,000 core cycles | 42,848 | signoff-r13 |
+| codeword interval, decoder rate | at most 124 cycles | 124 | signoff-r13 |
+| correction latency | at most 64 cycles | 56 | signoff-r13 |
+| keystream interval | at most 15 cycles | 11 | signoff-r13 |
+| coverage | 90% of lines and branches | 99.67% lines, 99.19% branches | signoff-r13 |
+| mutants caught | 85% of 30, 70% of 20 in control | 87% of 30 (26 caught), 90% of 20 (18 caught) | signoff-r13 |
 
 The bench figures are measured at the ports as `doc/verification.rst` defines
 them. `CHIEN_PAR` is 3 (see `runs/chien_par.rst`).
 
 ## RTL and outline
 
-Release 1.0's RTL was frozen at commit 1113b93; release 1.2's RTL is that of
-commit 52afa81 (`doc/plan.rst`, *RTL freeze*). At 56% starting utilization
+Release 1.0's RTL was frozen at commit 1113b93; release 1.3's RTL is that of
+commit 9df5204 (`doc/plan.rst`, *RTL freeze*). At 56% starting utilization
 the netlist gives the same die as before, 207.36 x 138.24 um (1.5000:1,
-28,665.4 um2, under the locked goal of 28,666), around a core of 200.448 x
+28,665.4 um2, under the locked goal of 28,666), around a core of 199.908 x
 133.92 um, derived in `doc/plan.rst`, *Floorplan*.
 
 ## Tools
@@ -154,8 +174,8 @@ flow lane builds the flow through global placement and then runs its checks
 (`make ci-place`) beside `signoff run --early` on the placed database. A step
 that exits 1 and is listed under its own name in `signoff/pending` is reported
 as open and does not fail CI; every other failure does, a step that could not
-run (exit 2) included. CI took 17.1 minutes on a clean clone of f1e49c1 (run
-`ci-7`, `runs/ci.rst`), against a target of 20; 28.4 to 32.4 in runs ci-2 to
+run (exit 2) included. CI took 14.5 minutes on a clean clone of 12df2a7 (run
+`ci-8`, `runs/ci.rst`), against a target of 20; 28.4 to 32.4 in runs ci-2 to
 ci-4, when the machine ran slower.
 
 `make signoff` rebuilds the level to GDS, runs the ECO stage on the routed
@@ -166,8 +186,8 @@ sign-off on the ECO's output: the `signoff` command in both modes at every
 corner, beside the project's own checks (scan shift simulation on the final
 database, four-state reset simulation, cell-list audit and SLVT share of
 every netlist and database, floorplan and scan targets, clock insertion delay
-and skew, hand-off views, layout picture). It takes about 22 minutes on a built flow, and about two hours from an empty build folder (flow 1.5 hours, run closure-4) on this
-machine and runs outside CI; `DSTC_SIGNOFF_VARIANT=base` signs off the flow's
+and skew, hand-off views, layout picture). It takes about 22 minutes on a built flow, and about two hours from an empty
+build folder (flow 1.4 hours, run closure-5) on this machine and runs outside CI; `DSTC_SIGNOFF_VARIANT=base` signs off the flow's
 final stage without the ECO. `make views` writes the hand-off views (GDS, LEF,
 Liberty and SPEF per corner, netlist, SDC) under `build/views`; the LEF and the
 two Liberty models are also committed under `views/`, and every whole sign-off
@@ -193,6 +213,13 @@ chip integration needs.
 
 ## Closed
 
+- Release 1.3's PON-ID check (table under *Release 1.3*): split_sync's PON-ID
+  part and the framer unit bench's PON-ID cases fail on release 1.2's framer
+  and pass on the mended one (`doc/verification.rst`, *PON-ID check*).
+- The interface specification names the HLend beside the XGEM header as a
+  place where a wrong correction changes the delineation, with its BWmap and
+  PLOAM counts, and the unit formats agree with it that a codeword cut off by
+  a new first word is dropped without a count.
 - Release 1.2's repairs (table under *Release 1.2*): each bench run failed on
   the RTL before the repair and passes after it; the codeword-drop miss left
   `signoff/pending`, and `make codeword-drop` passes.
@@ -206,9 +233,9 @@ chip integration needs.
   frames, uncorrectable HLend, the FIFO's fit rule, `pkt_bytes` and
   `pkt_error` on other words, `PLOAM_RELEASE`, `KEY_CONTEXT`, cut BWmaps,
   the hunt after `CONTROL[0]` is set and the torn `SFC` read.
-- Release 1.1 (ECO-8, signoff-r11-2, release-1.1) and release 1.0
-  (closure-3, release-1.0) were signed off at their commits; their records are
-  in `runs/`.
+- Release 1.2 (closure-4, signoff-r12, release-1.2), release 1.1 (ECO-8,
+  signoff-r11-2, release-1.1) and release 1.0 (closure-3, release-1.0) were
+  signed off at their commits; their records are in `runs/`.
 
 ## Open items
 
@@ -223,17 +250,30 @@ check reports.
   codeword has entered, so the next codeword's first frame waits. The design
   uses 3 (`runs/chien_par.rst`); the row `chien-par-2` in `signoff/pending`
   keeps CI's run at 2 open.
-- CI's time depends on the machine: 17.0 and 17.8 minutes in runs ci-5 and
-  ci-6, but 28.4 to 32.4 in runs ci-2 to ci-4 on the same flow inputs, when
-  the machine ran slower; the flow lane is the whole of it (`runs/ci.rst`).
-- The `core_clk` spread over all registers is 100.3 ps at SS (88.3 in
-  closure-3), against the 60 ps aimed at in the closure work; no limit binds
-  it, and the port registers are 18.4 ps from their mean against the 47.05 ps
+- CI's time depends on the machine: 14.5 minutes in run ci-8 and 17.0 to
+  17.8 in runs ci-5 to ci-7, but 28.4 to 32.4 in runs ci-2 to ci-4 on the
+  same flow inputs, when the machine ran slower; the flow lane is the whole
+  of it (`runs/ci.rst`).
+- The `core_clk` spread over all registers is 86.0 ps at SS (100.3 in
+  closure-4), against the 60 ps aimed at in the closure work; no limit binds
+  it, and the port registers are 22.0 ps from their mean against the 47.05 ps
   bar. The spread comes from the clock gates that no balancing move brought
   nearer (`runs/closure_cts.rst`).
-- Hold keeps 4.3 ps of room at FF in sign-off (both modes), from the
-  flow's 15 ps margin before routing. A top that reads the block's views
-  should allow for it.
+- Hold keeps 1.1 ps of room at FF in sign-off (both modes; 4.3 in release
+  1.2), and 5.5 ps at SS. The paths closest to zero at every corner run from
+  `scan_in[0]` and `scan_in[1]` to the first flop of their chain, under the
+  280 ps function-mode scan budget and a minimum input delay of 0. The next
+  paths at FF keep 6.5 ps (into an SRAM data pin, an estimate) and 8.1 ps
+  (between two registers), read from sign-off's hold report. The room comes from the flow's 15 ps
+  margin before routing; detailed routing took most of it, and the ECO stage
+  repairs hold only below zero (`runs/closure5.rst`). A top that reads the
+  block's views should allow for it.
+- The PON-ID check's top-level run is at `FRAME_CW` 4, inside split_sync
+  (the sign-off command allows twelve runs), and both of its wrong PON-IDs
+  change three or more of bits [6:0]. A change in bits above 6 alone is only
+  in the framer unit bench, and a one- or two-bit change in bits [6:0] is not
+  run. The order of the PSync, SFC and PON-ID checks when two fire in one
+  PHY frame is not run either.
 - Codewords are still dropped at the decoder rate with encrypted payload back
   to back, above line rate, as the plan's slot sizing now states; such a
   drop ends its FS frame. In the twelve sign-off runs every drop falls on a
@@ -265,6 +305,6 @@ check reports.
 - The flow's own IR figure differs from sign-off's: another corner, power,
   sources and layer resistance (`runs/closure1.rst`).
 - The planned size is corrected from about 50,000 to about 70,000 instances
-  (`doc/plan.rst`, *Planned size*); the routed block has 75,198.
+  (`doc/plan.rst`, *Planned size*); the routed block has 76,430.
 - Figures that rest on the SRAM models are estimates: the macros have only a
   typical timing view, and their power is what the limits state.
