@@ -633,3 +633,47 @@ the cut one ("a frame of 53 words on Port-ID 0701 that was cut short ended witho
 pkt_error"); with ``CONTROL[0]`` ignored by the framer, the resets run reports
 ``STATUS[1:0]`` ("STATUS[1:0] reads 2 with CONTROL[0] low, expected 0 (hunt)").
 
+
+Held last word
+--------------
+
+A frame's last word leaves only after the decoding status of every codeword
+that the frame touched is known (*Sakhalin-DSTC interface*, *Packet output*).
+For a frame that already touched a failed codeword, ``pkt_error`` on that word
+is 1 before the status of its last codeword arrives, so ``pkt_error`` alone
+cannot show whether the word waited. The wait shows at the ports through the
+output FIFO's free space: the frames behind the held word keep their FIFO
+words until it leaves, and a frame is dropped when it does not fit the free
+space at the time its header arrives.
+
+Frame 15 of the overflow case (*Test cases*, overflow) makes the wait decide a
+drop. Codeword 1 fails inside the payload of a clear frame that ends in
+codeword 2. An 8-byte clear frame follows (three FIFO words), then a rejected
+frame, and 16 bytes before the end of codeword 2 the header of a clear frame of
+510 words, which with its descriptor and status word needs all 512 words of the
+FIFO. With the last word held, the 8-byte frame's words are still in the FIFO
+when that header arrives, so the long frame is dropped and ``FRAMES_DROPPED``
+reads 6. The overflow run passes on the RTL of release 1.3 (commit 9df5204).
+
+The run was seen to fail on a scratch copy of ``rtl/out_fifo.sv`` under
+``build/`` in which the reader's group check tests the status word's error bit
+(bit 12) in place of its early-end bit (bit 11), so that a frame whose error is
+already known leaves without waiting for its group. The long frame is then
+delivered ("packet mismatch, received frame of 510 words (Port-ID 0900) against
+expected frame 765 of 20 words") and ``FRAMES_DROPPED`` reads 5, expected 6.
+
+In scratch copies that only print, the long header reached the FIFO 52 core
+cycles after the 8-byte frame's last word and 12 core cycles before the status
+of codeword 2, with 509 words free. With the faulty group check added to such a
+copy, the reader had read the 8-byte frame's last FIFO word 45 core cycles
+before the header, which found 512 words free. These weaknesses stay:
+
+- The test sees the wait only through the free space at one header, in one
+  case. A wait that ended early, but after that header, would not show, and
+  no check at the ports times a frame's last word against the status of its
+  codewords.
+- The window is set by the case's byte layout and the pipeline's timing: 12
+  core cycles on one side and 45 on the other in the bench's run. A
+  change of the units' timing can move the header out of it. A header after
+  the status of codeword 2 fails the run on a correct reader; a header before
+  the 8-byte frame has been read lets a reader that does not wait pass.

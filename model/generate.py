@@ -874,6 +874,9 @@ def case_contention():
 
 
 OVERFLOW_LONG_BYTES = 4400
+# A frame of 510 words, which fits the FIFO only when the FIFO is empty
+OVERFLOW_HELD_DROP_BYTES = 4080
+OVERFLOW_HELD_DROP_HEADER_AT = 2 * fs.DATA_BYTES + 200
 OVERFLOW_BWMAPS = (60, 50, 40, 18, 30)
 OVERFLOW_PLOAMS = (5, 5, 5, 5, 0)
 BWMAP_QUEUE_ENTRIES = 128
@@ -988,10 +991,34 @@ def case_overflow():
     case.fill(frame, chooser)
     case.add(PhyPlan(frame, errors=light_errors()))
 
+    # Codeword 1 fails and holds only payload of a clear frame that ends in codeword 2, so
+    # that frame's error is known before its last word is written. A clear frame of one word
+    # follows it, then a rejected frame, then the header of a clear frame of 510 words, all
+    # in codeword 2. The first frame's last word waits for the status of codeword 2, so the
+    # one-word frame's three FIFO words wait behind it when the long header arrives, and the
+    # long frame, which fits only the empty FIFO, is dropped.
+    frame = fs.FsFrame(bwmap=[rng.getrandbits(64)])
+    held_end = 2 * fs.DATA_BYTES + 40
+    frame.xgem.append(fs.Xgem(clear[0], case.payload(held_end - case.position(frame) - fs.HEADER_BYTES)))
+    frame.xgem.append(fs.Xgem(clear[0], case.payload(8)))
+    case.pad_to(frame, OVERFLOW_HELD_DROP_HEADER_AT, rejected[0])
+    held_drop = fs.Xgem(clear[0], case.payload(OVERFLOW_HELD_DROP_BYTES))
+    frame.xgem.append(held_drop)
+    if frame.xgem_start() + fs.HEADER_BYTES > fs.DATA_BYTES or OVERFLOW_HELD_DROP_HEADER_AT + fs.HEADER_BYTES > 3 * fs.DATA_BYTES:
+        raise ValueError("the held frame does not cover codeword 1, or the long header leaves codeword 2")
+    if (OVERFLOW_HELD_DROP_BYTES + 7) // 8 + 2 != 512:
+        raise ValueError("the long frame does not take exactly the whole FIFO")
+    case.fill(frame, chooser)
+    errors = light_errors()
+    errors[1] = random_errors(rng, 17)
+    case.add(PhyPlan(frame, errors=errors))
+    held_plan = len(case.plans) - 1
+
     def limits(built):
         """Apply the output FIFO, BWmap queue and mailbox sizes, which the model leaves out."""
         kept = []
         truncated = None
+        held_dropped = 0
         for index, item, words in built.sources:
             if index == truncated_plan and item is long_frame:
                 truncated = len(kept)
@@ -999,9 +1026,15 @@ def case_overflow():
             elif index == truncated_plan:
                 built.frames_dropped += 1
                 continue
+            elif index == held_plan and item is held_drop:
+                held_dropped += 1
+                built.frames_dropped += 1
+                continue
             kept.append((index, item, words))
         if truncated is None:
             raise ValueError("the long frame is not among the expected frames")
+        if held_dropped != 1:
+            raise ValueError("the frame behind the held last word is not among the expected frames")
         built.expected_frames = [frame for frame, source in zip(built.expected_frames, built.sources) if source in kept]
         built.sources = kept
         built.packets = [word for _, _, words in kept for word in words]
