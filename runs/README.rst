@@ -428,3 +428,23 @@ otherwise. Each run has a record beside this file.
      - 
      - 
      - ci.rst
+   * - quick-29
+     - 8cfb4d5's bench and RTL, before the commit (signoff run --only lock,design,bench,coverage,mutants -j 5)
+     - lock, design, bench, coverage and mutants pass; overflow run with frame 15 passes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - closure5.rst
+   * - signoff-r13b
+     - 8cfb4d5 (flow and ECO from an empty folder, then make signoff JOBS=14)
+     - GDS and ECO (the same Vt swap); whole sign-off: SIGNOFF PASS (30 passed, record compared), make signoff 9 passed, 0 open
+     - +15.2 (sign-off, SS)
+     - 0
+     - +1.1 (sign-off, FF)
+     - 0
+     - 0; the drc check passes (258 rules)
+     - 76,430 cells
+     - closure5.rst

@@ -139,6 +139,34 @@ of 20 items passed), took 12.7 minutes and ended::
 
    SIGNOFF PASS dstc: 30 passed; not applicable: frozen, antenna, levels, faults
 
+Second build and sign-off at 8cfb4d5
+------------------------------------
+
+Commit 8cfb4d5 adds frame 15 to the overflow case and changes no flow input.
+Before it was committed, ``signoff run signoff/dstc.toml --only
+lock,design,bench,coverage,mutants -j 5`` on its bench, cases and RTL (run
+quick-29) passed all five groups: twelve runs, lines 99.67%, branches 99.19%,
+mutants 26 of 30 and 18 of 20 with the survivors of signoff-r13.
+``DSTC_ROUTE_THREADS=8 make flow-eco`` from an empty build folder at 8cfb4d5
+took 101 minutes to the ECO's GDS (detailed routing 57.4 of them, against
+48.1 above); a sign-off quick run of 5 jobs and two one-run benches shared the
+machine during synthesis and placement. Global route ended with no overflow and
+detailed routing with 0 violations. The ECO session swapped the same buffer
+(``u_aes_ctr/u_cipher/u_round.g_sbox[3].u_sbox/fanout6287``, BUFx2 L to SL)
+and read the same view: +14.9 ps setup at SS and +0.8 ps hold at FF.
+
+``make signoff JOBS=14`` at 8cfb4d5 on that build (run signoff-r13b), with the
+record of signoff-r13 compared rather than written, took 14.8 minutes and
+ended::
+
+   SIGNOFF PASS dstc: 30 passed; not applicable: frozen, antenna, levels, faults
+   make signoff: 9 passed, 0 open, 0 failed
+
+Its figures equal signoff-r13's in the table above: setup +15.2 / +162.5 /
++237.9 ps, hold +5.5 / +5.4 / +1.1 ps, IR drop 1.34%, 67.44 mW, 70,915 /
+76,430 cells, coverage 99.67% / 99.19%, mutants 26 of 30 / 18 of 20. The
+views it built equal the committed ones.
+
 Not checked
 -----------
 

@@ -15,6 +15,18 @@ it off with `signoff/dstc.toml`. What stays open is listed under *Open items*;
 `signoff/pending` keeps one own row, the decoder-rate run at `CHIEN_PAR` = 2
 (the design uses 3).
 
+After release 1.3, commit 8cfb4d5 adds a test and changes no RTL or flow
+input: frame 15 of the overflow case, where a frame's last word waits for its
+last codeword's status although the frame's error is already known
+(`doc/verification.rst`, *Held last word*). The flow and ECO rebuilt from an
+empty build folder at 8cfb4d5 gave the same swap and views, and `make signoff
+JOBS=14` there (run `signoff-r13b`, `runs/closure5.rst`) ended:
+
+    SIGNOFF PASS dstc: 30 passed; not applicable: frozen, antenna, levels, faults
+    make signoff: 9 passed, 0 open, 0 failed
+
+with the figures of signoff-r13 below, which its record check compared.
+
 ## Release 1.3
 
 Release 1.3 is commit e94a447: the design, flow and ECO that run signoff-r13
@@ -213,6 +225,11 @@ chip integration needs.
 
 ## Closed
 
+- A frame's last word waits for the status of its last codeword even when the
+  frame's error is already known: frame 15 of the overflow case drops a
+  510-word frame because of that wait. The overflow run fails on a scratch
+  copy of the RTL whose reader lets such a word leave at once, and passes on
+  the RTL (`doc/verification.rst`, *Held last word*).
 - Release 1.3's PON-ID check (table under *Release 1.3*): split_sync's PON-ID
   part and the framer unit bench's PON-ID cases fail on release 1.2's framer
   and pass on the mended one (`doc/verification.rst`, *PON-ID check*).
@@ -241,6 +258,13 @@ chip integration needs.
 
 Each item gives its figure and cause; `signoff/pending` lists those that a
 check reports.
+
+- The wait of a frame's last word for its last codeword's status, when the
+  frame's error is already known, is seen only through the output FIFO's
+  free space at one header in the overflow run, inside a window of 12 core
+  cycles before that status and 45 after the words behind it could have been
+  read. No check at the ports times a last word against its codewords'
+  status (`doc/verification.rst`, *Held last word*).
 
 - At `CHIEN_PAR` = 2 the top-level decoder-rate run gives a codeword interval
   of 127 cycles and a correction latency of 104 (`make chien-par-2`), against
