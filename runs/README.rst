@@ -448,3 +448,13 @@ otherwise. Each run has a record beside this file.
      - 0; the drc check passes (258 rules)
      - 76,430 cells
      - closure5.rst
+   * - ci-9
+     - e0ab758 (.ci/run, clean clone)
+     - CI: 10 passed, chien-par-2 open as listed, 15.3 minutes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ci.rst

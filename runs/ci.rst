@@ -237,3 +237,28 @@ The framer unit bench gained the PON-ID cases and split_sync its PON-ID part.
 
 The open step is chien-par-2, as listed. CI took 14.5 minutes, of which global
 placement 13.5, on a machine that had no other run beside it.
+
+Run ci-9: CI with the overflow case's frame 15
+----------------------------------------------
+
+``.ci/run`` on a clean clone of e0ab758 with an empty build folder and an empty
+HOME (``env -i`` with PATH and FLOW_HOME only), on a machine that had no other
+run beside it. The overflow case gained frame 15 (commit 8cfb4d5).
+
+::
+
+   cases          passed     30 s
+   chien-par-2    open       26 s
+   chien-par-6    passed     25 s
+   codeword-drop  passed     35 s
+   early          passed     50 s
+   four_state     passed      3 s
+   global_place   passed    861 s
+   model          passed      8 s
+   place          passed     57 s
+   signoff_quick  passed    318 s
+   unit           passed    247 s
+   ci: 10 passed, 1 open (signoff/pending), 0 failed, 918 s
+
+The open step is chien-par-2, as listed. CI took 15.3 minutes, of which global
+placement 14.4.

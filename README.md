@@ -186,8 +186,8 @@ flow lane builds the flow through global placement and then runs its checks
 (`make ci-place`) beside `signoff run --early` on the placed database. A step
 that exits 1 and is listed under its own name in `signoff/pending` is reported
 as open and does not fail CI; every other failure does, a step that could not
-run (exit 2) included. CI took 14.5 minutes on a clean clone of 12df2a7 (run
-`ci-8`, `runs/ci.rst`), against a target of 20; 28.4 to 32.4 in runs ci-2 to
+run (exit 2) included. CI took 15.3 minutes on a clean clone of e0ab758 (run
+`ci-9`, `runs/ci.rst`), against a target of 20; 28.4 to 32.4 in runs ci-2 to
 ci-4, when the machine ran slower.
 
 `make signoff` rebuilds the level to GDS, runs the ECO stage on the routed
@@ -274,7 +274,7 @@ check reports.
   codeword has entered, so the next codeword's first frame waits. The design
   uses 3 (`runs/chien_par.rst`); the row `chien-par-2` in `signoff/pending`
   keeps CI's run at 2 open.
-- CI's time depends on the machine: 14.5 minutes in run ci-8 and 17.0 to
+- CI's time depends on the machine: 15.3 minutes in run ci-9, 14.5 in ci-8 and 17.0 to
   17.8 in runs ci-5 to ci-7, but 28.4 to 32.4 in runs ci-2 to ci-4 on the
   same flow inputs, when the machine ran slower; the flow lane is the whole
   of it (`runs/ci.rst`).
